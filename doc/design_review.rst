@@ -1,0 +1,167 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. Each fault below was shown
+with a concrete failing case. A second reading of the plan and the
+requirements later gave the cases S1 to S6. The fix is in the plan and the
+Specification, and the last column names the testbench run (``+test=NAME``)
+or the flow run that covers it. No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Search slots tied to lane pairs held the query fields until the result,
+       for p + 11 cycles a query. Four slots then admit about 300 queries per
+       1,000 cycles against 980. Freeing the slot at its last grant scored the
+       last pair with the next query's fields.
+     - serious
+     - Eight search contexts not tied to lanes. The query fields, cut, track
+       ID, context number and last-pair flag travel with each granted pair. A
+       context is free from its last grant.
+     - ``workload`` (queries per 1,000 cycles), ``latency`` (back-to-back
+       queries on one context)
+   * - R2
+     - One 64-bit result FIFO popped once per ``clk_ro`` cycle drains 80 M
+       results/s against 102 M/s, and popping two entries a cycle steps a Gray
+       pointer by two.
+     - serious
+     - Two 8-entry FIFOs written alternately, each with its own Gray pointer,
+       read one from each per cycle in turn.
+     - ``workload`` (no stall from the result side; order and pairing by the
+       scoreboard)
+   * - R3
+     - After one stall a queue fed every cycle never empties again, so every
+       later query passes through the macros and takes 22 or 23 cycles.
+     - serious
+     - A head of four registered entries refilled ahead of need; queries enter
+       the head directly while the macro part is empty.
+     - ``latency`` (after a forced stall)
+   * - R4
+     - The sizing rule can choose fewer lanes. At ``LANES`` = 4 the lanes bound
+       the workload near 890 queries per 1,000 cycles.
+     - serious
+     - The plan states that 980 holds at 6 and 8 lanes and not at 4. A choice
+       of 4 stands as a listed miss.
+     - first synthesis count in the Runs record, ``workload`` at the chosen
+       ``LANES``
+   * - R5
+     - Equal values inside one pair share one bank address, so "lower bank
+       address" did not decide, and it favoured the later pair across the
+       ring wrap.
+     - minor
+     - The earlier hit is kept: lower pair index, then the first hit of the
+       pair.
+     - ``ties`` (inside a pair and across the ring wrap)
+   * - R6
+     - The ingest deadlocked on a stalled link whose disabling packet sat
+       behind a waiting hit, on a link re-enabled one crossing behind, and
+       after words were lost in a link reset.
+     - serious
+     - Configuration words split off at the input of link 0. A waiting head
+       word of a later crossing counts as delivery, and a word of a closed
+       crossing is discarded.
+     - ``links``, ``reset_fe``
+   * - R7
+     - A reset of one domain cleared the far side of an asynchronous FIFO, so
+       the running side could sample a Gray pointer that jumped in several
+       bits.
+     - serious
+     - A reset of one domain stops only its own side. Pointers are cleared only
+       while both domains are in reset.
+     - ``reset_fe``, ``reset_core``, ``reset_ro`` (mid-traffic, and a transfer
+       in the first cycle after each reset)
+   * - R8
+     - Early retirement could free ring space between a query's index read and
+       its context load, so a search scored hits of a newer crossing.
+     - serious
+     - A search holds its crossing from its index read to its last pair read,
+       and retirement waits for it.
+     - ``ring``
+   * - R9
+     - A query whose crossing had no pairs never produced a result nor freed
+       its slot, so four such queries stopped the block.
+     - serious
+     - The lookup forms the result of a query to an empty or unavailable
+       crossing.
+     - ``reset_core`` (queries in the first cycle after reset), ``latency``
+       (empty crossings)
+   * - R10
+     - A query that waits in a full queue can outlive its crossing, and then
+       reports hits of the crossing 256 later.
+     - serious
+     - Two crossing bits above the tag are given to each query on entry and kept
+       in every index entry. A mismatch returns "not available".
+     - ``queue_full``
+   * - R11
+     - Met4 straps across the macros short to their met4 pins and obstructions.
+     - serious
+     - Met4 straps stop at the macro halos. Met5 straps cross the macros and
+       reach their supply bars.
+     - first power-grid run with DRC, LVS and static IR drop
+   * - R12
+     - The port-1 pins lie on three macro edges. The gap between the macros of
+       a row was 34 um, the north strip 36 um, and the grant and crossbar wires
+       longer than planned.
+     - minor
+     - An 80 um channel between the macros of a row, a 60 um north strip, and
+       1.8 mm budgeted for the grant and the crossbar.
+     - placed timing of the grant and crossbar paths at the slow corner
+   * - S1
+     - With the result FIFOs full, a context reused at its last grant could
+       receive a second result while the first still waited in its single
+       result register, which lost it.
+     - serious
+     - A 4-entry result queue for each context, and a context is loaded only
+       while its queued and in-flight results leave an entry free.
+     - ``queue_full``, ``reset_ro``
+   * - S2
+     - Upper crossing bits taken from the newest closed crossing gave queries
+       to crossings before the last tag wrap the wrong bits (newest closed
+       261, query tag 250), so about 39% of workload queries found nothing.
+     - serious
+     - The query takes the most recent crossing with its tag that had closed:
+       one is subtracted from the upper bits when the tag is above the low
+       bits of the newest closed crossing.
+     - ``wrap``, ``workload``
+   * - S3
+     - A link that stops sending holds the oldest crossing open, the other
+       links' FIFOs fill, and the packet that would disable the link cannot
+       enter link 0.
+     - serious
+     - A link that has not delivered for 256 cycles while others wait is marked
+       silent and left out of the close rule until it sends again; crossings
+       closed meanwhile are marked incomplete.
+     - ``links``
+   * - S4
+     - Queries that keep arriving for the oldest crossing renew its hold, so
+       its retirement and then all hit intake wait without limit.
+     - serious
+     - The valid bit is cleared when the retirement is taken, so later lookups
+       find the crossing not available, and only searches already started are
+       waited for.
+     - ``ring``
+   * - S5
+     - A reset of one domain returned the result FIFOs' write or read turn to
+       FIFO 0 while the pointers kept their place, so results stuck and later
+       pairs left out of order.
+     - serious
+     - The turn bits follow the pointers: kept through a reset of one domain,
+       cleared only while both are in reset.
+     - ``reset_core``, ``reset_ro`` (odd number of results before the reset)
+   * - S6
+     - An asynchronous reset could reach the logic that steps a FIFO pointer
+       in the same instant as a clock edge, so some pointer bits took the new
+       value and others the old one.
+     - serious
+     - Reset assertion is synchronised as well as release. The pointers freeze
+       on a clock edge one cycle before the rest of the domain is reset.
+     - reset synchroniser structure in the ``crossings`` sign-off check; each
+       reset run

@@ -261,8 +261,11 @@ the words of earlier crossings that follow on other links are discarded.
 
 A crossing c is retired when crossing c + 256 opens, and its hits are no
 longer found. Each bank holds 512 pairs. When a bank is full, its oldest
-crossing is retired early. A search that has started on a crossing always
-completes on that crossing's hits, even if the crossing is retired meanwhile.
+crossing is retired early. A search starts when its query is given a search
+context, after the index lookup. A search that has started always completes
+on its crossing's hits, even if the crossing is retired meanwhile, and the
+retirement waits for it. A query whose crossing is retired after its lookup
+but before its search starts gets the result "crossing not available".
 
 Queries
 -------
@@ -442,8 +445,9 @@ Shared resources
    * - a lookup and the write of the same index entry in one cycle
      - the lookup takes the written entry
    * - a search and a retirement of its crossing
-     - the search completes on the crossing's hits; later lookups find the
-       crossing not available
+     - a started search completes on the crossing's hits; a query between
+       lookup and search start, and later lookups, find the crossing not
+       available
    * - a hit write and a search read at one bank address
      - cannot occur: a bank address is written only after its crossing is
        retired and no search holds it

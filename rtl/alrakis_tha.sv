@@ -161,7 +161,6 @@ module alrakis_tha #(
   logic       lookup_result_valid;
   result_t    lookup_result;
   logic       lookup_result_ready;
-  logic       lookup_holds;
 
   tha_lookup u_lookup (
     .clk                 (core_clk),
@@ -187,8 +186,7 @@ module alrakis_tha #(
     .lookup_result       (lookup_result),
     .lookup_result_ready (lookup_result_ready),
     .retire_pending      (retire_pending),
-    .retire_crossing     (retire_crossing),
-    .lookup_holds        (lookup_holds)
+    .retire_crossing     (retire_crossing)
   );
 
   // search contexts and bank arbiter
@@ -231,7 +229,6 @@ module alrakis_tha #(
     .grant_lost      (grant_lost),
     .retire_pending  (retire_pending),
     .retire_crossing (retire_crossing),
-    .lookup_holds    (lookup_holds),
     .search_holds    (search_holds)
   );
 

@@ -28,7 +28,6 @@ module tha_arbiter
   output logic [3:0]        grant_lost,
   input  logic              retire_pending,
   input  logic [9:0]        retire_crossing,
-  input  logic              lookup_holds,
   output logic              search_holds
 );
 
@@ -262,6 +261,6 @@ module tha_arbiter
   assign load_room = |(~active & context_credit);
 
   // retirement waits for every search on its crossing
-  assign search_holds = lookup_holds | (retire_pending & (|context_holds));
+  assign search_holds = retire_pending & (|context_holds);
 
 endmodule

@@ -119,6 +119,7 @@ module tha_async_fifo #(
   );
 
   assign rd_clear = ~rd_run & ~wr_reset_at_rd_n;
+  assign rd_empty = rd_gray == wr_gray_at_rd;
   assign pop = rd_en & rd_run & ~rd_empty;
   assign rd_binary_next = rd_binary + (ADDR_BITS + 1)'(pop);
   assign rd_data = storage[rd_binary[ADDR_BITS-1:0]];
@@ -127,11 +128,9 @@ module tha_async_fifo #(
     if (rd_clear) begin
       rd_binary <= '0;
       rd_gray <= '0;
-      rd_empty <= 1'b1;
     end else begin
       rd_binary <= rd_binary_next;
       rd_gray <= to_gray(rd_binary_next);
-      rd_empty <= to_gray(rd_binary_next) == wr_gray_at_rd;
     end
   end
 

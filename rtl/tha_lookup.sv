@@ -24,8 +24,7 @@ module tha_lookup
   output result_t     lookup_result,
   input  logic        lookup_result_ready,
   input  logic        retire_pending,
-  input  logic [9:0]  retire_crossing,
-  output logic        lookup_holds
+  input  logic [9:0]  retire_crossing
 );
 
   localparam int SLOTS = 3;
@@ -46,7 +45,8 @@ module tha_lookup
   logic [SLOTS-1:0][1:0]  slot_upper;
   logic [SLOTS-1:0]       slot_listed;
   index_t [SLOTS-1:0]     slot_entry;
-  logic [SLOTS-1:0]       slot_holds;
+  logic [SLOTS-1:0]       slot_retiring;
+  logic [SLOTS-1:0]       slot_revoked;
 
   logic [95:0] query_word;
   logic [1:0]  query_upper;
@@ -90,11 +90,21 @@ module tha_lookup
     assign slot_listed[s] = listed;
     assign slot_entry[s] = stored_entry;
 
-    // holders for retirement, from issue on
-    assign slot_holds[s] = occupied[s] & listed & ({upper, query[79:72]} == retire_crossing);
-  end
+    // a slot does not hold its crossing: a retirement seen before the
+    // context load turns the query into a not-available result, so that
+    // queries waiting for a context never stall hit intake
+    assign slot_retiring[s] = retire_pending & ({upper, query[79:72]} == retire_crossing);
 
-  assign lookup_holds = retire_pending & (|slot_holds);
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_revoked[s] <= 1'b0;
+      end else if (issue & issue_slot[s]) begin
+        slot_revoked[s] <= 1'b0;
+      end else if (occupied[s] & slot_retiring[s]) begin
+        slot_revoked[s] <= 1'b1;
+      end
+    end
+  end
 
   // evaluate the oldest slot
   always_comb begin
@@ -109,7 +119,7 @@ module tha_lookup
   end
 
   assign head_ready = |(head_slot & occupied & ~({SLOTS{arriving}} & arrival_slot));
-  assign available = (|(head_slot & slot_listed)) & (entry.upper == query_upper);
+  assign available = (|(head_slot & slot_listed & ~slot_revoked & ~slot_retiring)) & (entry.upper == query_upper);
   assign searched = available & (entry.pairs != 6'd0);
 
   assign load_request = head_ready & searched;

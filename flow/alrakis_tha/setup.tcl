@@ -1,0 +1,80 @@
+foreach file [lsort [glob $::env(FLOW_DIR)/../lib/*.tcl]] {
+  source $file
+}
+
+set design $::env(DESIGN)
+set build_dir $::env(BUILD_DIR)
+set sdc_file $::env(SDC_FILE)
+set report_dir $build_dir/reports
+
+# views
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set macro_lefs $::env(MACRO_LEFS)
+set macro_libs $::env(MACRO_LIBS)
+set rc_script $platform_dir/setRC.tcl
+set track_script $platform_dir/make_tracks.tcl
+
+# the memories have a typical view only, which every corner takes
+set corner_libs [dict create \
+  ss $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib \
+  ff $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib \
+  tt $cell_lib_dir/sky130_fd_sc_hd__tt_025C_1v80.lib]
+
+set macro_masters {
+  sky130_sram_2kbyte_1rw1r_32x512_8
+  sky130_sram_1kbyte_1rw1r_32x256_8
+}
+
+set dont_use_cells {
+  sky130_fd_sc_hd__probe*
+  sky130_fd_sc_hd__lpflow_*
+  sky130_fd_sc_hd__edf*
+  sky130_fd_sc_hd__sedf*
+  sky130_fd_sc_hd__dlclkp*
+}
+
+# floorplan
+set site unithd
+set core_utilization 0.55
+set max_aspect_ratio 1.5
+set core_margin {5.52 5.44}
+set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+set macro_halo 8
+set west_strip 150
+set write_channel 60
+set read_channel 60
+set bank_gap 80
+set top_channel 60
+set north_gap 60
+set north_strip 60
+set mouth_depth 30
+
+# memories route when their top edge sits this far above a multiple of the pitch
+set macro_track_pitch 6.9
+set macro_track_offset 0.8
+
+# pin sides by port pattern
+set pin_sides {
+  left   {fe_* clk_fe rst_fe_n}
+  top    {q_* clk_core rst_core_n}
+  right  {ro_* clk_ro rst_ro_n}
+  bottom {test_mode scan_* clk_scan}
+}
+set pin_hor_layer met3
+set pin_ver_layer met2
+set signal_layers met1-met4
+
+# power grid
+set rail_width 0.48
+set met4_strap {width 1.6 pitch 80.0 offset 40.0}
+set met5_strap {width 3.2 pitch 60.0 offset 30.0}
+set supply_pin_length 4.0
+
+# placement
+set place_density 0.62
+set conb_padding 1
+set scan_chain_count 8

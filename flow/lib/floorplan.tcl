@@ -1,0 +1,32 @@
+proc snap_up {value origin pitch} {
+  expr {$origin + ceil(($value - $origin) / $pitch - 1e-6) * $pitch}
+}
+
+# lowest y at or above y_min that puts the top edge at the track offset
+proc y_on_tracks {y_min height} {
+  set pitch $::macro_track_pitch
+  set offset $::macro_track_offset
+  set top [expr {ceil(($y_min + $height - $offset) / $pitch - 1e-6) * $pitch + $offset}]
+  expr {round(($top - $height) * 1000) / 1000.0}
+}
+
+proc macro_size {master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  list [microns [$master getWidth]] [microns [$master getHeight]]
+}
+
+# x and y are the lower left corner of the placed outline
+proc place_fixed_macro {inst x y orient} {
+  $inst setOrient $orient
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  puts [format "macro %-45s %-3s at %8.2f %8.2f to %8.2f %8.2f" [plain_name [$inst getName]] $orient \
+    [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+
+proc soft_blockage {x1 y1 x2 y2} {
+  set blockage [odb::dbBlockage_create [ord::get_db_block] [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]]
+  $blockage setSoft
+  return $blockage
+}

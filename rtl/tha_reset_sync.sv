@@ -9,6 +9,7 @@ module tha_reset_sync (
   logic stage1;
   logic stage2;
   logic stage3;
+  logic run_sync;
 
   // assertion is synchronised as well as release: run drops one edge
   // before the logic reset, so FIFO pointers freeze on a clock edge first
@@ -18,8 +19,22 @@ module tha_reset_sync (
     stage3 <= stage2;
   end
 
-  // synchronisers bypassed under test_mode
-  assign run = test_mode ? rst_pin_n : stage2 & stage3;
-  assign rst_n = test_mode ? rst_pin_n : stage3;
+  assign run_sync = stage2 & stage3;
+
+  // the test_mode bypass is a kit cell, so that synthesis cannot merge the
+  // raw pin into the logic behind the synchroniser
+  sky130_fd_sc_hd__mux2_4 u_run_mux (
+    .A0 (run_sync),
+    .A1 (rst_pin_n),
+    .S  (test_mode),
+    .X  (run)
+  );
+
+  sky130_fd_sc_hd__mux2_4 u_reset_mux (
+    .A0 (stage3),
+    .A1 (rst_pin_n),
+    .S  (test_mode),
+    .X  (rst_n)
+  );
 
 endmodule

@@ -1,0 +1,86 @@
+# sign-off runs and the project's own checks
+
+DESIGN ?= alrakis_tha
+BUILD ?= build/$(DESIGN)
+FLOW ?= flow/$(DESIGN)
+
+SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+CHECKS = build/checks
+PLACED_DEF ?= $(BUILD)/3_place.def
+ROUTED_DEF ?= $(BUILD)/6_final.def
+ROUTED_NETLIST ?= $(BUILD)/6_final.v
+CLOCK_SCHEDULE ?= $(FLOW)/clock_schedule.csv
+SLOW_SPEF ?= build/signoff/$(DESIGN)/parasitics/ss_100C_1v60.spef
+LAYOUT_SHELL = openroad -no_init -no_splash -threads 4 -exit
+
+# the flow stage that CI reaches, until the block first routes
+CI_FLOW_TARGET ?= place
+CI_EQUIVALENCE_TARGET ?= equivalence
+
+.PHONY: ci signoff-checks signoff-sources signoff-early check-floorplan check-reset-states \
+        check-reset-states-netlist check-clock-tree check-hold-buffers check-scan-shift \
+        check-cases-placed check-cases-routed
+
+# every step runs, and the first failures are named at the end
+CI_STEPS = signoff-sources $(CI_FLOW_TARGET) signoff-early $(CI_EQUIVALENCE_TARGET) \
+           check-floorplan check-reset-states check-cases-placed
+
+ci:
+	@failed=""; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi; \
+	echo "ci: every step passed"
+
+signoff-sources:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/sources
+
+signoff-early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
+
+# floorplan, pins and scan chains of the placed design against the targets
+check-floorplan: $(PLACED_DEF)
+	mkdir -p $(CHECKS)
+	DEF=$(PLACED_DEF) SETTINGS=$(FLOW)/setup.tcl CHAINS_OUT=$(CHECKS)/placed_chains.txt \
+	  $(LAYOUT_SHELL) scripts/check_floorplan.tcl
+
+# control outputs known after reset, on the RTL and on the routed netlist
+check-reset-states:
+	scripts/check_reset_states.sh
+
+check-reset-states-netlist: $(ROUTED_NETLIST)
+	OUT=$(CHECKS)/reset_states_netlist scripts/check_reset_states.sh $(ROUTED_NETLIST)
+
+# insertion delay, skew and the schedule at the slow corner, on sign-off's parasitics
+check-clock-tree: $(ROUTED_DEF) $(SLOW_SPEF) $(CLOCK_SCHEDULE)
+	DEF=$(ROUTED_DEF) SPEF=$(SLOW_SPEF) SDC=constraints/func.sdc SCHEDULE=$(CLOCK_SCHEDULE) \
+	  $(LAYOUT_SHELL) scripts/check_clock_tree.tcl
+
+check-hold-buffers: $(ROUTED_DEF)
+	DEF=$(ROUTED_DEF) $(LAYOUT_SHELL) scripts/check_hold_buffers.tcl
+
+# every chain of the routed netlist flushed in the shift mode
+check-scan-shift: $(ROUTED_DEF) $(ROUTED_NETLIST)
+	mkdir -p $(CHECKS)
+	DEF=$(ROUTED_DEF) CHAINS_OUT=$(CHECKS)/routed_chains.txt $(LAYOUT_SHELL) scripts/list_chains.tcl
+	scripts/check_scan_shift.sh $(ROUTED_NETLIST) $(CHECKS)/routed_chains.txt
+
+# each own check fails on its bad inputs
+check-cases-placed:
+	PLACED_DEF=$(PLACED_DEF) SETTINGS=$(FLOW)/setup.tcl scripts/run_cases.sh placed
+
+check-cases-routed:
+	ROUTED_DEF=$(ROUTED_DEF) SLOW_SPEF=$(SLOW_SPEF) CLOCK_SCHEDULE=$(CLOCK_SCHEDULE) scripts/run_cases.sh routed
+
+# the whole sign-off run on the finished layout, then the checks it leaves to the project
+signoff-checks:
+	@failed=""; \
+	signoff run $(SIGNOFF_CONFIG) || failed=" signoff"; \
+	for step in check-floorplan check-clock-tree check-hold-buffers check-reset-states \
+	            check-reset-states-netlist check-scan-shift check-cases-placed check-cases-routed; do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff-checks: failed:$$failed"; exit 1; fi; \
+	echo "signoff-checks: every step passed"

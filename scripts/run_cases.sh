@@ -1,0 +1,84 @@
+#!/usr/bin/env bash
+# usage: run_cases.sh placed|routed; each case is a bad input that its check must fail on
+set -uo pipefail
+root=$(cd "$(dirname "$0")/.." && pwd)
+cases=$root/tests/cases
+out=$root/build/checks/cases
+group=$1
+mkdir -p "$out"
+layout_shell=(openroad -no_init -no_splash -threads 4 -exit)
+
+passed=0
+failed=0
+
+# expect NAME TEXT COMMAND...: the command must fail and print TEXT
+expect() {
+  local name=$1 text=$2
+  shift 2
+  local log=$out/$name.log
+  if "$@" >"$log" 2>&1; then
+    echo "case $name: the check passed on a bad input"
+    failed=$((failed + 1))
+  elif grep -q -- "$text" "$log"; then
+    echo "case $name: fails as expected ($(grep -m1 -- "$text" "$log" | cut -c1-120))"
+    passed=$((passed + 1))
+  else
+    echo "case $name: the check failed without '$text' (log $log)"
+    failed=$((failed + 1))
+  fi
+}
+
+# needs FILE...: a case whose input is missing cannot run, and counts as failed
+needs() {
+  local file
+  for file in "$@"; do
+    if [ ! -s "$file" ]; then
+      echo "case input missing: $file"
+      failed=$((failed + 1))
+      return 1
+    fi
+  done
+}
+
+case $group in
+placed)
+  placed_def=${PLACED_DEF:-$root/build/alrakis_tha/3_place.def}
+  settings=${SETTINGS:-$root/flow/alrakis_tha/setup.tcl}
+  if needs "$placed_def" "$settings"; then
+    sed -f "$cases/floorplan_turned_macro.sed" "$placed_def" > "$out/turned_macro.def"
+    expect floorplan_turned_macro "FAIL macros/orientation" \
+      env DEF="$out/turned_macro.def" SETTINGS="$settings" "${layout_shell[@]}" "$root/scripts/check_floorplan.tcl"
+    sed -f "$cases/floorplan_met5_signals.sed" "$settings" > "$out/met5_signals.tcl"
+    expect floorplan_met5_signals "FAIL settings/signal_layers" \
+      env DEF="$placed_def" SETTINGS="$out/met5_signals.tcl" "${layout_shell[@]}" "$root/scripts/check_floorplan.tcl"
+    sed -f "$cases/floorplan_narrow_bank_gap.sed" "$settings" > "$out/narrow_bank_gap.tcl"
+    expect floorplan_narrow_bank_gap "FAIL settings/bank_gap" \
+      env DEF="$placed_def" SETTINGS="$out/narrow_bank_gap.tcl" "${layout_shell[@]}" "$root/scripts/check_floorplan.tcl"
+  fi
+  expect reset_states_unknown "FAIL netlist" \
+    env OUT="$out/reset_states_unknown" "$root/scripts/check_reset_states.sh" "$cases/reset_states_unknown.sv"
+  expect scan_shift_broken "chain 5 does not shift" \
+    env OUT="$out/scan_shift_broken" "$root/scripts/check_scan_shift.sh" "$cases/scan_shift_broken.sv" "$cases/scan_shift_broken.chains"
+  ;;
+routed)
+  routed_def=${ROUTED_DEF:-$root/build/alrakis_tha/6_final.def}
+  spef=${SLOW_SPEF:-$root/build/signoff/alrakis_tha/parasitics/ss_100C_1v60.spef}
+  if needs "$routed_def"; then
+    sed -f "$cases/hold_buffers_renamed.sed" "$routed_def" > "$out/renamed.def"
+    expect hold_buffers_renamed "FAIL area" \
+      env DEF="$out/renamed.def" "${layout_shell[@]}" "$root/scripts/check_hold_buffers.tcl"
+  fi
+  if needs "$routed_def" "$spef"; then
+    expect clock_tree_late_schedule "FAIL offset" \
+      env DEF="$routed_def" SPEF="$spef" SDC="$root/constraints/func.sdc" SCHEDULE="$cases/clock_tree_late_schedule.csv" \
+      "${layout_shell[@]}" "$root/scripts/check_clock_tree.tcl"
+  fi
+  ;;
+*)
+  echo "usage: run_cases.sh placed|routed"
+  exit 2
+  ;;
+esac
+
+echo "cases: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,2 @@
+# the flow's settings let signals onto met5
+s/^set signal_layers .*/set signal_layers met1-met5/

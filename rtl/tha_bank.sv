@@ -29,7 +29,6 @@ module tha_bank
   output hit_t        read_hit_second
 );
 
-  logic        capture_clock;
   logic [31:0] first_data;
   logic [31:0] second_data;
 
@@ -55,17 +54,44 @@ module tha_bank
     .rd_data   (second_data)
   );
 
-  // read data arrive after the falling edge: half a cycle to this register
-  tha_clock_gate u_capture_gate (
+  // read data arrive after the falling edge: half a cycle to these registers.
+  // Each macro's capture register and the field stage have a clock gate of
+  // their own, because they are placed apart and one gate over all of them
+  // set the depth of the whole core clock tree.
+  logic first_clock;
+  logic second_clock;
+  logic field_clock;
+
+  tha_clock_gate u_capture_first_gate (
     .clk     (clk),
     .enable  (grant_valid),
     .scan_en (scan_en),
-    .gclk    (capture_clock)
+    .gclk    (first_clock)
   );
 
-  always_ff @(posedge capture_clock) begin
+  tha_clock_gate u_capture_second_gate (
+    .clk     (clk),
+    .enable  (grant_valid),
+    .scan_en (scan_en),
+    .gclk    (second_clock)
+  );
+
+  tha_clock_gate u_field_gate (
+    .clk     (clk),
+    .enable  (grant_valid),
+    .scan_en (scan_en),
+    .gclk    (field_clock)
+  );
+
+  always_ff @(posedge first_clock) begin
     read_hit_first <= first_data;
+  end
+
+  always_ff @(posedge second_clock) begin
     read_hit_second <= second_data;
+  end
+
+  always_ff @(posedge field_clock) begin
     read_context <= grant_context;
     read_first <= grant_first;
     read_last <= grant_last;

@@ -26,7 +26,11 @@ module tha_context
   logic       load_clock;
   logic [5:0] remaining;
 
-  // search fields, written once per query
+  // search fields, written once per query. The crossing, compared for
+  // retirement holds, is placed away from the other fields and has a gate
+  // of its own to keep the clock tree shallow.
+  logic crossing_clock;
+
   tha_clock_gate u_load_gate (
     .clk     (clk),
     .enable  (load),
@@ -34,12 +38,22 @@ module tha_context
     .gclk    (load_clock)
   );
 
+  tha_clock_gate u_crossing_gate (
+    .clk     (clk),
+    .enable  (load),
+    .scan_en (scan_en),
+    .gclk    (crossing_clock)
+  );
+
   always_ff @(posedge load_clock) begin
     query <= load_query;
     cut <= load_cut;
     lost <= load_lost;
-    crossing <= load_crossing;
     bank <= 4'b0001 << load_crossing[1:0];
+  end
+
+  always_ff @(posedge crossing_clock) begin
+    crossing <= load_crossing;
   end
 
   // a load in the cycle of the last grant keeps the context active

@@ -87,11 +87,21 @@ module tha_crossbar
       end
     end
 
+    // hits and query fields are placed apart, so each has its own gate
+    logic hit_clock;
+
     tha_clock_gate u_gate (
       .clk     (clk),
       .enable  (routed[k]),
       .scan_en (scan_en),
       .gclk    (pair_clock)
+    );
+
+    tha_clock_gate u_hit_gate (
+      .clk     (clk),
+      .enable  (routed[k]),
+      .scan_en (scan_en),
+      .gclk    (hit_clock)
     );
 
     always_ff @(posedge pair_clock) begin
@@ -101,6 +111,9 @@ module tha_crossbar
       held_query <= query;
       held_cut <= cut;
       held_lost <= lost;
+    end
+
+    always_ff @(posedge hit_clock) begin
       held_hit_first <= hit_first;
       held_hit_second <= hit_second;
     end

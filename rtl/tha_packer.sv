@@ -199,6 +199,11 @@ module tha_packer
   end
 
   // bank port 0
+  // the address and each macro's data have their own gate, since they are
+  // placed beside different macro edges
+  logic first_clock;
+  logic second_clock;
+
   tha_clock_gate u_pair_gate (
     .clk     (clk),
     .enable  (write),
@@ -206,9 +211,29 @@ module tha_packer
     .gclk    (pair_clock)
   );
 
+  tha_clock_gate u_first_gate (
+    .clk     (clk),
+    .enable  (write),
+    .scan_en (scan_en),
+    .gclk    (first_clock)
+  );
+
+  tha_clock_gate u_second_gate (
+    .clk     (clk),
+    .enable  (write),
+    .scan_en (scan_en),
+    .gclk    (second_clock)
+  );
+
   always_ff @(posedge pair_clock) begin
     wr_addr <= write_pointer[8:0];
+  end
+
+  always_ff @(posedge first_clock) begin
     wr_first <= pair_first;
+  end
+
+  always_ff @(posedge second_clock) begin
     wr_second <= pair_second;
   end
 

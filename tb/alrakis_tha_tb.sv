@@ -10,6 +10,7 @@ module alrakis_tha_tb;
   localparam int PROFILE_SMALL = 1;
   localparam int PROFILE_SPARSE = 2;
   localparam int PROFILE_RING = 3;
+  localparam int PROFILE_FILL = 4;
 
   // query styles
   localparam int STYLE_NEAR = 0;
@@ -198,6 +199,8 @@ module alrakis_tha_tb;
   real generate_origin = 0.0;
   int generate_origin_crossing = 0;
   real crossing_period = 25.0;
+  int fill_big_from = FOREVER_CROSSING;
+  int fill_group = 12;
 
   always @(posedge clk_fe) begin
     real now;
@@ -277,6 +280,16 @@ module alrakis_tha_tb;
       PROFILE_RING:
         if ((crossing & 3) == 0) for (int link = 0; link < 4; link++) counts[link] = 8;
         else counts[random.range(0, 3)] = 1;
+      // In bank 0 every pair count has bit 2 set, so that a miscounted retirement is always off in
+      // the same direction. Link 3 carries markers only.
+      PROFILE_FILL:
+        if ((crossing & 3) == 0) begin
+          int pairs;
+          pairs = random.range(4, 7);
+          if (crossing >= fill_big_from && random.chance(60)) pairs += 8 * random.range(1, 3);
+          repeat (2 * pairs - (random.chance(30) ? 1 : 0)) counts[random.range(0, 2)]++;
+        end
+        else repeat (random.range(0, 3)) counts[random.range(0, 2)]++;
       default: ;
     endcase
   endfunction
@@ -285,12 +298,17 @@ module alrakis_tha_tb;
     int counts[4];
     hit_counts(crossing, counts);
     for (int link = 0; link < 4; link++) begin
+      real link_at;
+      link_at = at;
+      // link 3 sends the markers of a group together, so that those crossings close on consecutive cycles
+      if (generate_profile == PROFILE_FILL && link == 3)
+        link_at = at + (fill_group - 1 - crossing % fill_group) * crossing_period;
       if (crossing >= hold_from[link] && crossing < hold_to[link]) continue;
-      if (counts[link] == 0) push_word(link, marker_word(crossing), crossing, at);
+      if (counts[link] == 0) push_word(link, marker_word(crossing), crossing, link_at);
       else
         repeat (counts[link])
           push_word(link, hit_word(crossing, random.range(0, 4095), random.range(0, 63), random.range(0, 31)),
-                    crossing, at);
+                    crossing, link_at);
     end
   endfunction
 
@@ -607,7 +625,8 @@ module alrakis_tha_tb;
     wait (rst_fe_n);
   endtask
 
-  task automatic core_reset(bit check_first);
+  // first_kept names the first crossing whose words all wait in the link FIFOs, if there is one
+  task automatic core_reset(bit check_first, int first_kept = -1);
     real length;
     length = 110.0 + random.range(0, 40);
     arm_core = check_first;
@@ -617,7 +636,8 @@ module alrakis_tha_tb;
         wait (!rst_core_n);
         repeat (3) @(posedge clk_core);
         #(drive_delay / 2);
-        model.core_reset(core_fall_time, core_fall_time + length, model.next_to_close - 40);
+        if (first_kept >= 0) model.core_reset_kept(core_fall_time, core_fall_time + length, first_kept);
+        else model.core_reset(core_fall_time, core_fall_time + length, model.next_to_close - 40);
       end
     join
     wait (rst_core_n);
@@ -818,8 +838,16 @@ module alrakis_tha_tb;
     repeat (3) ordered_query();
     wait_results(400);
 
+    // Cut packets are sent until the configuration FIFO has taken 2 modulo 4 entries, so that at the
+    // reset every place of it holds an older cut than the one in force.
+    begin
+      int count;
+      count = 4 + (6 - model.config_entries % 4) % 4;
+      for (int index = 1; index < count; index++) send_config(0, 2000 + 700 * index);
+      send_config(0, 21000);
+    end
+
     // a header before the reset, its data word after it
-    send_config(0, 21000);
     wait_links_idle();
     wait_core(60);
     push_word(0, header_word(0), -1, 0.0);
@@ -835,6 +863,12 @@ module alrakis_tha_tb;
     wait_core(60);
     query_loss_crossings();
     wait_results(4000);
+
+    // the first packet after the reset takes effect
+    send_config(0, 12000);
+    wait_links_idle();
+    wait_core(50);
+    query_span(model.newest_safe($realtime) - 20, model.newest_safe($realtime), 2);
 
     // a link reset while the link FIFOs are backed up behind link 3, whose words must all be kept
     begin
@@ -906,6 +940,46 @@ module alrakis_tha_tb;
     repeat (3) ordered_query();
     ro_policy = 100;
     wait_results(1000);
+
+    // A query is offered every cycle until the reset input falls, so the lanes are busy at the reset.
+    // The crossings are old enough to be gone for any query that is taken after it.
+    background(50, 80);
+    wait_core(300);
+    quiet();
+    fork
+      while (rst_core_n) begin
+        int crossing;
+        crossing = find_crossing(60, 200, -1, 2, 64);
+        if (query_queue.size() == 0 && crossing >= 0) issue(crossing, STYLE_NEAR);
+        @(posedge clk_core);
+      end
+      begin
+        wait_core(200);
+        core_reset(0);
+      end
+    join
+    wait_results(2000);
+    wait_safe(model.safe_start + 30);
+
+    // Links 0 to 2 wait outside the window behind link 3 when the core is reset. All their words from
+    // the first waiting crossing on must be stored after the reset, and the crossings open at it are lost.
+    repeat (2) begin
+      int held;
+      background(40, 90);
+      wait_core(300);
+      quiet();
+      held = generate_next + 2;
+      hold_from[3] = held;
+      hold_to[3] = held + 36;
+      while (generate_next < held + 20) @(posedge clk_fe);
+      if (model.newest_safe($realtime) < 0 || model.next_to_close != held - 1)
+        bench_fail($sformatf("bench: crossing %0d open behind link 3, %0d expected", model.next_to_close, held - 1));
+      core_reset(0, held + 3);
+      wait_safe(held + 33);
+      for (int number = held - 1; number <= held + 33; number++)
+        issue_query(point_query(number, 0, 0, 0, 0, 0, 0));
+      query_span(held - 1, held + 33, 2);
+    end
     background(50, 80);
     wait_core(400);
     finish_run();
@@ -1080,7 +1154,93 @@ module alrakis_tha_tb;
       if (crossing >= 0) issue(crossing);
     end
     wait_results(4000);
+
+    ring_fill();
     finish_run();
+  endtask
+
+  function automatic bit links_busy();
+    for (int link = 0; link < 4; link++) if (link_presented[link] || link_queue[link].size() > 0) return 1;
+    return 0;
+  endfunction
+
+  // Searches are kept on the oldest stored crossing of bank 0, and on it until after its retirement,
+  // so that the retirement waits for one of them.
+  function automatic void fill_hold(ref int target);
+    crossing_record oldest;
+    if (target >= 0 && $realtime > model.crossings[target].retire_from() + 40 * core_period) target = -1;
+    if (target < 0 && model.ring[0].size() > 1) target = model.ring[0][0];
+    if (target < 0) return;
+    oldest = model.crossings[target];
+    if (model.waiting() < 2 && query_queue.size() == 0 && !query_presented && oldest.closed_known
+        && oldest.closed_by < $realtime)
+      issue(target, STYLE_NEAR);
+  endfunction
+
+  task automatic fill_until(int last);
+    int target;
+    target = -1;
+    generate_stop = last + 1;
+    while (generate_next <= last || links_busy()) begin
+      fill_hold(target);
+      @(posedge clk_core);
+    end
+    wait_core(260);
+  endtask
+
+  // bank 0 checkpoint: its two oldest stored crossings, its newest, and its two newest retired ones
+  task automatic fill_check();
+    int newest;
+    int stored[$];
+    int retired[$];
+    newest = model.newest_safe($realtime);
+    foreach (model.ring[0][index]) if (model.ring[0][index] <= newest) stored.push_back(model.ring[0][index]);
+    for (int index = 0; index < 2 && index < stored.size(); index++) begin
+      issue_query(point_query(stored[index], 0, 0, 0, 0, 0, 0));
+      issue(stored[index], STYLE_NEAR);
+    end
+    if (stored.size() > 2) issue(stored[stored.size() - 1], STYLE_NEAR);
+    for (int number = newest & ~3; number >= model.safe_start && number > newest - 240 && retired.size() < 2;
+         number -= 4)
+      if (model.crossings.exists(number) && model.crossings[number].retire_by() < $realtime)
+        retired.push_back(number);
+    foreach (retired[index]) issue_query(point_query(retired[index], 0, 0, 0, 0, 0, 0));
+    wait_results(3000);
+  endtask
+
+  // Bank 0 first takes crossings of 4 to 7 pairs, which retire by age while closes come in bursts,
+  // and then larger ones, which fill the bank and retire early.
+  task automatic ring_fill();
+    int first;
+    quiet();
+    generate_on = 0;
+    wait_links_idle();
+    core_reset(0);
+    first = (model.safe_start + 3) / 4 * 4;
+    model.start(first);
+    generate_profile = PROFILE_FILL;
+    fill_big_from = first + 320;
+    fill_group = 12;
+    crossing_period = 25.0;
+    generate_from(first);
+    fill_until(first + 319);
+
+    // readout held while searches of bank 0 fill the result entries of every context
+    ro_policy = 0;
+    for (int index = 0; index < 96; index++) issue(model.ring[0][random.range(0, model.ring[0].size() - 1)]);
+    wait_accepted();
+    wait_core(500);
+    ro_policy = 100;
+    wait_results(4000);
+    fill_check();
+
+    fill_group = 4;
+    crossing_period = 45.0;
+    for (int step = 0; step < 10; step++) begin
+      generate_from(first + 320 + 16 * step);
+      fill_until(first + 335 + 16 * step);
+      fill_check();
+    end
   endtask
 
   task automatic test_queue_full();

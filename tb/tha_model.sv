@@ -9,6 +9,7 @@ package tha_model;
 
   typedef struct {
     int unsigned time_value;
+    int unsigned raw_time;
     int unsigned row;
     int unsigned column;
     int link;
@@ -309,6 +310,7 @@ package tha_model;
     real enable_changed[4];
     bit header_valid;
     int unsigned header_address;
+    int config_entries;
 
     word_log_t word_log[4][$];
     int loss_groups;
@@ -355,6 +357,7 @@ package tha_model;
       silent_mask = 0;
       header_valid = 0;
       header_address = 0;
+      config_entries = 0;
       loss_groups = 0;
       next_sequence = 0;
       pending = 0;
@@ -438,6 +441,7 @@ package tha_model;
       begin
         hit_t hit;
         hit.time_value = corrected_time(word[22:11], offsets[link]);
+        hit.raw_time = word[22:11];
         hit.row = word[10:5];
         hit.column = word[4:0];
         hit.link = link;
@@ -472,6 +476,7 @@ package tha_model;
       end
       if (!header_valid) return;
       header_valid = 0;
+      config_entries++;
       case (header_address)
         0: cut_history.push_back('{now, word[15:0]});
         1: begin
@@ -631,6 +636,45 @@ package tha_model;
     function void core_reset(real fall, real rise, int uncertain_low);
       int highest;
       highest = highest_crossing;
+      clear_core(fall, rise);
+      foreach (crossings[number])
+        if (number < uncertain_low) crossings[number].wiped = 1;
+      for (int number = uncertain_low; number <= highest + 7; number++) record(number).uncertain = 1;
+      safe_start = highest + 8;
+      next_to_close = safe_start;
+    endfunction
+
+    // The link FIFOs hold every word of crossing first_kept and later, so these crossings are stored
+    // again after the reset, with the offsets at their reset value.
+    function void core_reset_kept(real fall, real rise, int first_kept);
+      clear_core(fall, rise);
+      foreach (crossings[number]) begin
+        crossing_record target;
+        target = crossings[number];
+        if (number < first_kept) begin
+          target.wiped = 1;
+          continue;
+        end
+        target.closed_known = 0;
+        target.retire_normal_from = NEVER;
+        target.retire_normal_by = NEVER;
+        target.retire_early_from = NEVER;
+        target.retire_early_by = NEVER;
+        for (int link = 0; link < 4; link++)
+          foreach (target.hits[link][index])
+            target.hits[link][index].time_value = corrected_time(target.hits[link][index].raw_time, 0);
+        if (target.stored > 0) begin
+          ring[number & 3].push_back(number);
+          target.in_ring = 1;
+          occupancy[number & 3] += target.pairs();
+        end
+      end
+      first_crossing = first_kept;
+      next_to_close = first_kept;
+      safe_start = first_kept;
+    endfunction
+
+    function void clear_core(real fall, real rise);
       cut_history.push_back('{fall, 16'hffff});
       for (int link = 0; link < 4; link++) offsets[link] = 0;
       enable_mask = 4'hf;
@@ -638,11 +682,6 @@ package tha_model;
       silent_mask = 0;
       floor_from = rise;
       floor_by = rise + 16 * core_period;
-      foreach (crossings[number])
-        if (number < uncertain_low) crossings[number].wiped = 1;
-      for (int number = uncertain_low; number <= highest + 7; number++) record(number).uncertain = 1;
-      safe_start = highest + 8;
-      next_to_close = safe_start;
       for (int bank = 0; bank < 4; bank++) begin
         foreach (ring[bank][index]) crossings[ring[bank][index]].in_ring = 0;
         ring[bank].delete();

@@ -38,7 +38,11 @@ set_keep_registers
 read_rtl -top $design -parameter LANES=$::env(LANES) {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
-synthesize -stages $out_dir/1_synth_stages
+# Cells are chosen against a late derate 5% above the constraints' own. That leaves
+# about 0.45 ns for the long wires of the die, which the estimate does not foresee and
+# which otherwise put the lane products and the arbiter loop 1 ns short after routing.
+set_timing_derate -late 1.10
+synthesize -effort high -stages $out_dir/1_synth_stages
 
 report_results
 report_results > $out_dir/reports/1_synth_results.txt

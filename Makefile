@@ -22,7 +22,7 @@ SDC_FILES = $(sort $(SDC_FILE) $(wildcard constraints/*.sdc constraints/*.tcl))
 FLOW_LIB = $(sort $(wildcard flow/lib/*.tcl))
 FLOW_SETUP = $(FLOW)/setup.tcl $(FLOW_LIB)
 
-.PHONY: all synth floorplan place cts route finish picture clean FORCE
+.PHONY: all synth floorplan place cts route eco finish picture clean FORCE
 .DEFAULT_GOAL := all
 
 all: place
@@ -60,6 +60,12 @@ KIT_FILES = $(MACRO_LIBS) $(MACRO_LEFS)
 $(eval $(call stamp,synth,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk,$(KIT_FILES),$(SYNTH_VERSION) LANES=$(LANES) SDC=$(SDC_FILE)))
 $(eval $(call stamp,floorplan,$(FLOW_SETUP) $(FLOW)/floorplan.tcl $(FLOW)/pdn.tcl $(FLOW)/scan.tcl,$(BUILD)/synth.stamp,$(PNR_VERSION)))
 $(eval $(call stamp,place,$(FLOW_SETUP) $(FLOW)/place.tcl $(FLOW)/scan.tcl,$(BUILD)/floorplan.stamp,$(PNR_VERSION)))
+$(eval $(call stamp,cts,$(FLOW_SETUP) $(FLOW)/cts.tcl $(FLOW)/clock_schedule.csv,$(BUILD)/place.stamp,$(PNR_VERSION) $(CTS_OPTIONS)))
+$(eval $(call stamp,route,$(FLOW_SETUP) $(FLOW)/route.tcl,$(BUILD)/cts.stamp,$(PNR_VERSION)))
+$(eval $(call stamp,eco,$(FLOW_SETUP) $(FLOW)/eco.tcl,$(BUILD)/route.stamp,$(PNR_VERSION)))
+$(eval $(call stamp,finish,$(FLOW_SETUP) $(FLOW)/finish.tcl,$(BUILD)/eco.stamp,$(PNR_VERSION)))
+$(eval $(call stamp,views,$(FLOW_SETUP) $(FLOW)/views.tcl $(FLOW)/mode_sdc.tcl $(SDC_FILES),$(BUILD)/finish.stamp,$(PNR_VERSION)))
+$(eval $(call stamp,gds,$(FLOW)/gds.py,$(BUILD)/finish.stamp $(KIT_FILES),$(GDS_VERSION)))
 
 STAGE_ENV = DESIGN=$(DESIGN) BUILD_DIR=$(BUILD) KIT_DIR=$(KIT) SDC_FILE=$(SDC_FILE) \
             MACRO_LIBS="$(MACRO_LIBS)" MACRO_LEFS="$(MACRO_LEFS)" FLOW_DIR=$(FLOW)
@@ -83,17 +89,93 @@ $(BUILD)/2_floorplan.odb: $(BUILD)/floorplan.stamp $(BUILD)/1_synth.v
 $(BUILD)/3_place.odb: $(BUILD)/place.stamp $(BUILD)/2_floorplan.odb
 	$(STAGE_ENV) $(PNR_RUN) $(FLOW)/place.tcl 2>&1 | tee $(LOGS)/3_place.log > /dev/null
 
-cts route finish:
-	@echo "$@: this stage has no script yet" >&2
-	@exit 1
+cts: $(BUILD)/4_cts.odb
 
-# layout picture for the README
+$(BUILD)/4_cts.odb: $(BUILD)/cts.stamp $(BUILD)/3_place.odb
+	$(STAGE_ENV) CTS_OPTIONS="$(CTS_OPTIONS)" $(PNR_RUN) $(FLOW)/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log > /dev/null
+
+.PHONY: gds views handoff picture-routed signoff
+
+HANDOFF = $(BUILD)/handoff
+
+$(HANDOFF):
+	mkdir -p $@
+
+route: $(BUILD)/5_route.odb
+eco: $(BUILD)/5_1_eco.odb
+finish: $(BUILD)/6_final.odb
+
+$(BUILD)/5_route.odb: $(BUILD)/route.stamp $(BUILD)/4_cts.odb
+	$(STAGE_ENV) $(PNR_RUN) $(FLOW)/route.tcl 2>&1 | tee $(LOGS)/5_route.log > /dev/null
+
+# final database, its DEF, the netlists and the abstract of the block
+FINAL_FILES = $(addprefix $(BUILD)/6_final,.def .v _pg.v) $(HANDOFF)/$(DESIGN).lef
+
+# the last slew and hold misses, mended on the routed database
+$(BUILD)/5_1_eco.odb: $(BUILD)/eco.stamp $(BUILD)/5_route.odb
+	$(STAGE_ENV) $(PNR_RUN) $(FLOW)/eco.tcl 2>&1 | tee $(LOGS)/5_1_eco.log > /dev/null
+
+$(BUILD)/6_final.odb $(FINAL_FILES) &: $(BUILD)/finish.stamp $(BUILD)/5_1_eco.odb | $(HANDOFF)
+	$(STAGE_ENV) HANDOFF_DIR=$(HANDOFF) $(PNR_RUN) $(FLOW)/finish.tcl 2>&1 | tee $(LOGS)/6_finish.log > /dev/null
+
+# GDS merged from the final DEF and the layouts of the cells and memories
+PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
+GDS_RUN = klayout -zz -r
+GDS_VERSION = $(shell klayout -v 2>&1)
+LAYOUT_LEFS = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(MACRO_LEFS)
+LAYOUT_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+             $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+
+gds: $(BUILD)/6_final.gds
+
+$(BUILD)/6_final.gds: $(BUILD)/gds.stamp $(BUILD)/6_final.def
+	$(GDS_RUN) $(FLOW)/gds.py -rd technology_file=$(PLATFORM_DIR)/sky130hd.lyt -rd def_file=$(BUILD)/6_final.def \
+	  -rd lef_files="$(LAYOUT_LEFS)" -rd gds_files="$(LAYOUT_GDS)" -rd gds_file=$(BUILD)/6_final.new.gds \
+	  2>&1 | tee $(LOGS)/6_gds.log
+	mv $(BUILD)/6_final.new.gds $@
+
+# hand-off views: timing and parasitics for each corner, constraints for each mode, layout
+VIEW_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+MODES = func shift
+TIMING_VIEWS = $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(DESIGN)_$(corner).spef)
+MODE_SDCS = $(foreach mode,$(MODES),$(HANDOFF)/$(DESIGN)_$(mode).sdc)
+LAYOUT_VIEWS = $(addprefix $(HANDOFF)/$(DESIGN),.gds .def .v _pg.v)
+
+views: $(HANDOFF)/$(DESIGN).lef $(TIMING_VIEWS) $(MODE_SDCS)
+handoff: views $(LAYOUT_VIEWS)
+
+# the timing views leave out the port drivers, which the model would count into every arc
+$(BUILD)/views.sdc: $(SDC_FILE)
+	sed '/^set_driving_cell/d' $< > $@
+
+$(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF)/$(DESIGN)_%.spef: $(BUILD)/views.stamp $(BUILD)/6_final.odb $(BUILD)/views.sdc | $(HANDOFF)
+	$(STAGE_ENV) CORNER=$(firstword $(subst _, ,$*)) HANDOFF_DIR=$(HANDOFF) VIEW_SDC=$(BUILD)/views.sdc \
+	  $(PNR_RUN) $(FLOW)/views.tcl 2>&1 | tee $(LOGS)/views_$*.log > /dev/null
+
+$(HANDOFF)/$(DESIGN)_%.sdc: constraints/%.sdc $(BUILD)/views.stamp $(HANDOFF)/$(DESIGN)_ss_100C_1v60.spef
+	$(STAGE_ENV) SDC_FILE=$< SPEF_FILE=$(HANDOFF)/$(DESIGN)_ss_100C_1v60.spef MODE_SDC=$@ \
+	  $(PNR_RUN) $(FLOW)/mode_sdc.tcl 2>&1 | tee $(LOGS)/sdc_$*.log > /dev/null
+
+$(LAYOUT_VIEWS): $(HANDOFF)/$(DESIGN)%: $(BUILD)/6_final% | $(HANDOFF)
+	ln -f $< $@
+
+# picture of the routed layout, the same size as the README's
+picture-routed: $(BUILD)/layout_routed.png
+
+$(BUILD)/layout_routed.png: $(BUILD)/6_final.def $(FLOW)/picture.tcl
+	$(STAGE_ENV) STAGE_DEF=$(BUILD)/6_final.def PICTURE=$(CURDIR)/$(BUILD)/layout_routed_large.png \
+	  $(VIEWER_RUN) $(FLOW)/picture.tcl 2>&1 | tee $(LOGS)/picture_routed.log > /dev/null
+	$(IMAGE_SCALE) $(BUILD)/layout_routed_large.png -resize 800x -strip -colors 64 PNG8:$@
+
+# every stage to the hand-off views, then the sign-off run and the project's own checks
+signoff: $(BUILD)/1_synth.v $(BUILD)/6_final.def $(BUILD)/6_final.gds handoff
+	$(MAKE) --no-print-directory signoff-checks
+
+# layout picture for the README, from the routed layout
 picture: doc/layout.png
 
-doc/layout.png: $(BUILD)/3_place.odb $(FLOW)/picture.tcl
-	$(STAGE_ENV) STAGE_DEF=$(BUILD)/3_place.def PICTURE=$(CURDIR)/$(BUILD)/layout_large.png \
-	  $(VIEWER_RUN) $(FLOW)/picture.tcl 2>&1 | tee $(LOGS)/picture.log > /dev/null
-	$(IMAGE_SCALE) $(BUILD)/layout_large.png -resize 800x -strip -colors 64 PNG8:$@
+doc/layout.png: $(BUILD)/layout_routed.png
+	cp $< $@
 
 clean:
 	rm -rf $(BUILD) $(KIT)

@@ -155,8 +155,24 @@ foreach x [lrange $north_x 1 end] {
   soft_blockage $x1 [expr {$north_y + $queue_height - $mouth_depth}] $x2 [expr {$north_y + $queue_height}]
 }
 
-# pins by interface, each on its own edge
+# Partial blockages hold the channels and the gaps of the north row to 30% at global
+# placement. Filled to the placement density, the channels took logic of the west strip
+# and the east region, and its nets overflowed the channel mouths by over 1,300 tracks.
+# The legalizer takes a partial blockage as a hard one, so placement removes these
+# before it legalizes.
+set channel_density 30
 set bank_y1 [expr {[lindex $row_y 3] + $bank_height}]
+foreach channel $horizontal_channels {
+  lassign $channel y1 y2
+  create_blockage -region [list $bank_x0 $y1 $bank_x1 $y2] -max_density $channel_density
+}
+create_blockage -region [list $gap_x1 $bank_y0 $gap_x2 $bank_y1] -max_density $channel_density
+foreach x [lrange $north_x 1 end] {
+  create_blockage -region [list [expr {$x - $north_gap + $macro_halo}] $north_y [expr {$x - $macro_halo}] \
+    [expr {$north_y + $queue_height}]] -max_density $channel_density
+}
+
+# pins by interface, each on its own edge
 set pin_regions [dict create \
   left [format "left:%.2f-%.2f" $bank_y0 $bank_y1] \
   top [format "top:%.2f-%.2f" [lindex $north_x 0] $north_x1] \
@@ -165,6 +181,12 @@ set pin_regions [dict create \
 foreach {side patterns} $pin_sides {
   set_io_pin_constraint -pin_names [ports_matching $patterns] -region [dict get $pin_regions $side]
 }
+
+# clk_core in the middle of the north edge: from the corner, the trunk of
+# the largest tree was about 1 mm longer
+set north_middle [expr {([lindex $north_x 0] + $north_x1) / 2.0}]
+set_io_pin_constraint -pin_names [ports_matching clk_core] \
+  -region [format "top:%.2f-%.2f" [expr {$north_middle - 40.0}] [expr {$north_middle + 40.0}]]
 place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -corner_avoidance 20 \
   -min_distance 2 -min_distance_in_tracks
 

@@ -60,7 +60,7 @@ set macro_track_offset 0.8
 # pin sides by port pattern
 set pin_sides {
   left   {fe_* clk_fe rst_fe_n}
-  top    {q_* clk_core rst_core_n}
+  top    {q_* rst_core_n}
   right  {ro_* clk_ro rst_ro_n}
   bottom {test_mode scan_* clk_scan}
 }

@@ -1,0 +1,128 @@
+source $::env(FLOW_DIR)/setup.tcl
+
+set ::clock_tree_built 1
+load_stage 5_route {ss ff}
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $conb_padding -right $conb_padding
+
+# routed parasitics at both corners
+set rcx_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+extract_parasitics -ext_model_file $rcx_dir/rules.openrcx.sky130A.max.calibre
+write_spef $build_dir/5_1_eco_ss.spef
+extract_parasitics -ext_model_file $rcx_dir/rules.openrcx.sky130A.min.calibre
+write_spef $build_dir/5_1_eco_ff.spef
+read_spef -corner ss $build_dir/5_1_eco_ss.spef
+read_spef -corner ff $build_dir/5_1_eco_ff.spef
+puts "eco: before"
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+
+# every instance as it stands, to find what the repair changes
+proc instance_states {} {
+  set states [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $states
+}
+
+# The last slew misses of the routed design are mended on the routed database: the
+# top of the scan enable tree and a few clock leaves, which only the real wires show.
+remove_fillers
+set before [instance_states]
+global_route -start_incremental
+repair_design
+repair_timing -hold -hold_margin 0.03
+
+# The repair leaves the scan enable tree and the clock trees alone, so the drivers of
+# the slew misses that remain there are taken one size up.
+proc larger_master {name} {
+  if {![regexp {^(.*_)([0-9]+)$} $name -> stem size]} {
+    return ""
+  }
+  foreach step {1 2 4 6 8 12 16} {
+    if {$step > $size && [[ord::get_db] findMaster $stem$step] ne "NULL"} {
+      return $stem$step
+    }
+  }
+  return ""
+}
+
+with_output_to_variable slew_text {report_check_types -max_slew -violators}
+set upsized {}
+foreach line [split $slew_text \n] {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+    continue
+  }
+  set pin [get_pins $pin_name]
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  set cell [get_cells -of_objects $driver]
+  set name [get_full_name $cell]
+  if {$name in $upsized} {
+    continue
+  }
+  set larger [larger_master [get_property $cell ref_name]]
+  if {$larger ne ""} {
+    unset_dont_touch $cell
+    replace_cell $cell $larger
+    lappend upsized $name
+  }
+}
+puts "eco: [llength $upsized] slew drivers upsized: $upsized"
+detailed_placement
+
+# wires of every net that touches a new, resized or moved instance are routed again
+set block [ord::get_db_block]
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set state [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $state} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets routed again"
+global_route -end_incremental
+detailed_route -output_drc $report_dir/5_1_eco.drc.rpt \
+  -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+  -top_routing_layer [lindex [split $signal_layers -] 1] \
+  -verbose 1
+set antenna_count [check_antennas -report_file $report_dir/5_1_eco.antenna.rpt]
+puts "eco: $antenna_count antenna violations after detailed routing"
+
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+check_placement -verbose
+save_stage 5_1_eco
+
+# the result at the slow corner with the maximum rules
+extract_parasitics -ext_model_file $rcx_dir/rules.openrcx.sky130A.max.calibre
+write_spef $build_dir/5_1_eco_ss.spef
+extract_parasitics -ext_model_file $rcx_dir/rules.openrcx.sky130A.min.calibre
+write_spef $build_dir/5_1_eco_ff.spef
+read_spef -corner ss $build_dir/5_1_eco_ss.spef
+read_spef -corner ff $build_dir/5_1_eco_ff.spef
+set eco_report $report_dir/5_1_eco.rpt
+puts "eco: after"
+report_worst_slack -max
+report_worst_slack -min
+report_tns > $eco_report
+report_wns >> $eco_report
+report_worst_slack -min >> $eco_report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $eco_report
+report_checks -path_delay max -group_path_count 10 -format end >> $eco_report
+report_checks -path_delay min -group_path_count 10 -format end >> $eco_report

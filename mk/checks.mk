@@ -14,16 +14,16 @@ SLOW_SPEF ?= build/signoff/$(DESIGN)/parasitics/ss_100C_1v60.spef
 LAYOUT_SHELL = openroad -no_init -no_splash -threads 4 -exit
 
 # the flow stage that CI reaches, until the block first routes
-CI_FLOW_TARGET ?= place
+CI_FLOW_TARGET ?= eco
 CI_EQUIVALENCE_TARGET ?= equivalence
 
-.PHONY: ci signoff-checks signoff-sources signoff-early check-floorplan check-reset-states \
+.PHONY: check-routed check-cases-routed-drc ci signoff-checks signoff-sources signoff-early check-floorplan check-reset-states \
         check-reset-states-netlist check-clock-tree check-hold-buffers check-scan-shift \
         check-cases-placed check-cases-routed
 
 # every step runs, and the first failures are named at the end
 CI_STEPS = signoff-sources $(CI_FLOW_TARGET) signoff-early $(CI_EQUIVALENCE_TARGET) \
-           check-floorplan check-reset-states check-cases-placed
+           check-floorplan check-reset-states check-cases-placed check-routed check-cases-routed-drc
 
 ci:
 	@failed=""; \
@@ -35,7 +35,7 @@ ci:
 	echo "ci: every step passed"
 
 signoff-sources:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/sources
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/sources
 
 signoff-early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
@@ -79,8 +79,23 @@ signoff-checks:
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) || failed=" signoff"; \
 	for step in check-floorplan check-clock-tree check-hold-buffers check-reset-states \
-	            check-reset-states-netlist check-scan-shift check-cases-placed check-cases-routed; do \
+	            check-reset-states-netlist check-scan-shift check-routed check-cases-placed check-cases-routed; do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff-checks: failed:$$failed"; exit 1; fi; \
 	echo "signoff-checks: every step passed"
+
+# the routed database that the flow hands on: legal placement, supplies, no unrouted
+# net, no router DRC marker, and setup and hold at ss and ff unless listed as open
+ROUTED_STAGE ?= 5_1_eco
+
+check-routed: $(BUILD)/$(ROUTED_STAGE).odb
+	$(STAGE_ENV) ROUTED_STAGE=$(ROUTED_STAGE) $(PNR_RUN) scripts/check_routed.tcl
+
+# the routed check fails on a routing report with one marker
+check-cases-routed-drc: $(BUILD)/$(ROUTED_STAGE).odb
+	mkdir -p $(CHECKS)/cases
+	if $(STAGE_ENV) ROUTED_STAGE=$(ROUTED_STAGE) DRC_REPORT=tests/cases/routed_drc_marker.rpt \
+	  $(PNR_RUN) scripts/check_routed.tcl > $(CHECKS)/cases/routed_drc_marker.log 2>&1; then \
+	  echo "case routed_drc_marker: the check passed on a bad input"; exit 1; fi
+	grep -m1 "FAIL drc" $(CHECKS)/cases/routed_drc_marker.log

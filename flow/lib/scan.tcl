@@ -155,19 +155,21 @@ proc samples_asynchronous {inst first_stages ports members} {
   return 0
 }
 
-# a chain never ends on a flop that samples an asynchronous input
+# A chain never ends on a flop that samples an asynchronous input, and it ends on a flop
+# that the domain reset clears, so that scan_out is known from reset on.
 proc end_away_from {insts first_stages ports} {
   set members {}
   foreach inst $insts {
     dict set members [$inst getName] 1
   }
   for {set last [expr {[llength $insts] - 1}]} {$last >= 0} {incr last -1} {
-    if {![samples_asynchronous [lindex $insts $last] $first_stages $ports $members]} {
+    set inst [lindex $insts $last]
+    if {[$inst findITerm RESET_B] ne "NULL" && ![samples_asynchronous $inst $first_stages $ports $members]} {
       break
     }
   }
   if {$last < 0} {
-    error "scan: every flop of the chain samples an asynchronous input"
+    error "scan: no flop of the chain has a reset and a synchronous input"
   }
   set tail [lindex $insts $last]
   concat [lreplace $insts $last $last] [list $tail]

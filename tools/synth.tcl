@@ -21,6 +21,7 @@ foreach lef $::env(MACRO_LEFS) {
 
 # scan flops come in by swap after the floorplan, so synthesis keeps to their plain twins.
 # enable flops are barred because their scan twins cost twice the setup of a scan mux.
+# and2_0 breaks npc.2 beside buf_1, clkbuf_1 and o21ai cells (nine markers in the GDS).
 set_dont_use {
   sky130_fd_sc_hd__sdf*
   sky130_fd_sc_hd__sedf*
@@ -28,6 +29,7 @@ set_dont_use {
   sky130_fd_sc_hd__dlclkp*
   sky130_fd_sc_hd__probe*
   sky130_fd_sc_hd__lpflow_*
+  sky130_fd_sc_hd__and2_0
 }
 
 # registers keep their names and polarity for the equivalence check

@@ -12,8 +12,9 @@ SYNTH_RUN = gatesyn tools/synth.tcl
 PNR_RUN = laypnr -no_init -no_splash -threads $(THREADS) -exit
 
 # Limits of laypnr's tree builder, which the clock script passes on. Without a bound on
-# skew the builder spends skew on data paths, and the slew aim keeps the leaves at about
-# 0.15 ns at the typical corner.
+# skew the builder spends skew on data paths. The slew aim of 0.25 ns at ss leaves some
+# clock pins above sign-off's 150 ps at the typical corner, which the ECO stage mends;
+# an aim of 0.2 ns deepened the core tree by 0.7 ns and lost the bank clk1 offset.
 CTS_OPTIONS = -max_skew 0.3 -max_slew 0.25
 
 # laypnr draws no pictures, and OpenROAD cannot read its database, so the picture comes from the DEF

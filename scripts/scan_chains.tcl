@@ -7,7 +7,7 @@ proc is_flop {inst} {
 }
 
 proc passes_through {inst} {
-  regexp {__(buf|bufbuf|clkbuf|dlygate|dlymetal|clkdlybuf|inv|clkinv|clkinvlp|bufinv)_} [[$inst getMaster] getName]
+  regexp {__(buf|bufbuf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*|inv|clkinv|clkinvlp|bufinv)_[0-9]+$} [[$inst getMaster] getName]
 }
 
 proc inverts {inst} {

@@ -164,7 +164,7 @@ proc delay_to {target probe clock cells loads_command name} {
     set choice ""
     set best [expr {abs($missing)}]
     dict for {cell delay} $figures {
-      if {abs($missing - $delay) < $best} {
+      if {$delay <= $missing + $::delay_tolerance && abs($missing - $delay) < $best} {
         set choice $cell
         set best [expr {abs($missing - $delay)}]
       }

@@ -33,7 +33,10 @@ proc instance_states {} {
 remove_fillers
 set before [instance_states]
 global_route -start_incremental
+unset_dont_touch [get_nets scan_enable_*]
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 0.03
 
 # The repair leaves the scan enable tree and the clock trees alone, so the drivers of
@@ -50,6 +53,10 @@ proc larger_master {name} {
   return ""
 }
 
+# Clock pins are held to 150 ps at the typical corner, which is about 0.22 ns here at
+# ss, so clock paths are checked against that for this step.
+set clock_slew_limit 0.22
+set_max_transition -clock_path $clock_slew_limit [all_clocks]
 with_output_to_variable slew_text {report_check_types -max_slew -violators}
 set upsized {}
 foreach line [split $slew_text \n] {
@@ -71,6 +78,33 @@ foreach line [split $slew_text \n] {
   }
 }
 puts "eco: [llength $upsized] slew drivers upsized: $upsized"
+
+# A diode at every signal input of the memories. The router's antenna check credits a
+# net with its driver's diffusion and passed a met4 wire into din0 of a bank macro at a
+# side-area ratio of 918, which sign-off holds to 400; a diode beside the pin covers
+# every such net whatever the route.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+set diode_count 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [string match clk* [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set diode [odb::dbInst_create $block $diode_master memory_diode_$diode_count]
+    $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm DIODE] connect $net
+    incr diode_count
+  }
+}
+puts "eco: $diode_count diodes at memory inputs"
+set_max_transition -clock_path 0.5 [all_clocks]
 detailed_placement
 
 # wires of every net that touches a new, resized or moved instance are routed again
@@ -97,6 +131,9 @@ dict for {name net} $touched {
 }
 puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental
+
+# rerouted nets can break the antenna rule again
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -diode_only
 detailed_route -output_drc $report_dir/5_1_eco.drc.rpt \
   -bottom_routing_layer [lindex [split $signal_layers -] 0] \
   -top_routing_layer [lindex [split $signal_layers -] 1] \

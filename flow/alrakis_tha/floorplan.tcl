@@ -179,7 +179,8 @@ set pin_regions [dict create \
   right "right:*" \
   bottom [format "bottom:%.2f-%.2f" $bank_x0 $bank_x1]]
 foreach {side patterns} $pin_sides {
-  set_io_pin_constraint -pin_names [ports_matching $patterns] -region [dict get $pin_regions $side]
+  set names [lsearch -all -inline -not -exact [ports_matching $patterns] clk_core]
+  set_io_pin_constraint -pin_names $names -region [dict get $pin_regions $side]
 }
 
 # clk_core in the middle of the north edge: from the corner, the trunk of

@@ -36,7 +36,12 @@ report_checks -path_delay max -group_path_count 20 -format end > $report_dir/5_r
 unset_dont_touch [get_nets scan_enable_*]
 unset_dont_touch [get_cells scan_enable_buffer_*]
 global_route -start_incremental
+
+# Repair passes over nets that case analysis holds constant, and in the functional mode
+# that is the whole scan enable tree and the test select, so the two are freed for it.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # the repair moves setup and hold on the global routes, which are then mended at both
 # corners with a small margin

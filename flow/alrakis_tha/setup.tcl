@@ -28,7 +28,9 @@ set macro_masters {
   sky130_sram_1kbyte_1rw1r_32x256_8
 }
 
+# and2_0 breaks npc.2 beside buf_1, clkbuf_1 and o21ai cells
 set dont_use_cells {
+  sky130_fd_sc_hd__and2_0
   sky130_fd_sc_hd__probe*
   sky130_fd_sc_hd__lpflow_*
   sky130_fd_sc_hd__edf*
@@ -60,7 +62,7 @@ set macro_track_offset 0.8
 # pin sides by port pattern
 set pin_sides {
   left   {fe_* clk_fe rst_fe_n}
-  top    {q_* rst_core_n}
+  top    {q_* clk_core rst_core_n}
   right  {ro_* clk_ro rst_ro_n}
   bottom {test_mode scan_* clk_scan}
 }

@@ -53,9 +53,10 @@ proc larger_master {name} {
   return ""
 }
 
-# Clock pins are held to 150 ps at the typical corner, which is about 0.22 ns here at
-# ss, so clock paths are checked against that for this step.
-set clock_slew_limit 0.22
+# Clock pins are held to 150 ps at the typical corner. A limit of 0.22 ns here at ss
+# still left 74 pins at up to 161 ps there, so clock paths are held to 0.19 ns for
+# this step.
+set clock_slew_limit 0.19
 set_max_transition -clock_path $clock_slew_limit [all_clocks]
 with_output_to_variable slew_text {report_check_types -max_slew -violators}
 set upsized {}
@@ -104,6 +105,9 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: $diode_count diodes at memory inputs"
+
+# the upsized clock drivers and the diodes move setup by a few tens of ps
+repair_timing -setup -setup_margin 0.05
 set_max_transition -clock_path 0.5 [all_clocks]
 detailed_placement
 

@@ -1,0 +1,77 @@
+Runs
+====
+
+Each row is a run that decided something, at the slow corner unless noted.
+WNS and TNS are setup slack, hold is the worst hold slack over ss and ff,
+overflow is global-route overflow in tracks, DRC counts router markers (or
+sign-off DRC markers where named), and area is standard-cell area. The
+record of each run is the file of the same number. ``runs/signoff.csv``
+holds the figures of the last whole sign-off run, written by its
+``--record``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+   * - 01 first synthesis
+     - ``b3f65dc``
+     - synthesis
+     - -2.91 ns (ideal clocks, no repair)
+     - -3,034 ns
+     - not timed
+     - not routed
+     - not routed
+     - 0.699 mm2
+   * - 02 first placement
+     - ``d5b85b4``
+     - placement, global-route estimate
+     - +0.61 ns at placement, -0.31 to -1.08 ns at the estimate
+     - 0
+     - not timed
+     - 9
+     - not routed
+     - 1.006 mm2
+   * - 03 synthesis margin, scan enable tree, first clock tree
+     - ``2d905e5`` with new settings
+     - clock tree
+     - +0.42 ns
+     - 0
+     - +0.10 ns
+     - 56 at the estimate
+     - not routed
+     - 1.03 mm2
+   * - 04 core clock insertion
+     - ``e056164``
+     - clock tree
+     - +0.35 ns
+     - 0
+     - +0.10 ns
+     - 1,375 at the estimate
+     - not routed
+     - 1.02 mm2
+   * - 05 channel blockages
+     - ``bcb9736`` with new settings
+     - detailed routing
+     - +0.18 ns
+     - 0
+     - +0.02 ns
+     - 0
+     - 0
+     - 1.03 mm2
+   * - 06 first whole sign-off
+     - ``63ee722``
+     - sign-off
+     - +0.47 ns
+     - 0
+     - +0.08 ns
+     - 0
+     - 0 router, 9 npc.2 in sign-off DRC
+     - 1.053 mm2

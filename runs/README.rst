@@ -75,3 +75,12 @@ holds the figures of the last whole sign-off run, written by its
      - 0
      - 0 router, 9 npc.2 in sign-off DRC
      - 1.053 mm2
+   * - 07 sign-off of the frozen RTL
+     - ``1989a60``
+     - sign-off
+     - +0.21 ns
+     - 0
+     - +0.01 ns
+     - 0
+     - 0 router, 0 sign-off
+     - 1.070 mm2

@@ -166,12 +166,12 @@ foreach clock $clocks {
 foreach entry $schedule {
   lassign $entry offset pattern reason
   if {![dict exists $all_offsets $pattern]} {
-    report "offset $pattern" 0 "the schedule's sinks match no clock sink"
+    report "offset/$pattern" 0 "the schedule's sinks match no clock sink"
     continue
   }
   set errors [dict get $all_offsets $pattern]
   set worst [lindex [lsort -real -decreasing -index 1 [lmap error $errors {list [lindex $error 0] [expr {abs([lindex $error 1])}]}]] 0]
-  report "offset $pattern" [expr {[lindex $worst 1] <= $offset_tolerance}] \
+  report "offset/$pattern" [expr {[lindex $worst 1] <= $offset_tolerance}] \
     [format "%d sinks planned %+g ns, worst %s off by %.3f ns (within %g)" \
       [llength $errors] $offset [lindex $worst 0] [lindex $worst 1] $offset_tolerance]
 }

@@ -50,8 +50,8 @@ or the flow run that covers it. No requirement was eased.
      - serious
      - The plan states that 980 holds at 6 and 8 lanes and not at 4. A choice
        of 4 stands as a listed miss.
-     - first synthesis count in the Runs record, ``workload`` at the chosen
-       ``LANES``
+     - first synthesis count (run record First synthesis and the lane count:
+       64,920 cells, so ``LANES`` stays 8), ``workload`` at 8 lanes (1000 queries)
    * - R5
      - Equal values inside one pair share one bank address, so "lower bank
        address" did not decide, and it favoured the later pair across the
@@ -105,7 +105,9 @@ or the flow run that covers it. No requirement was eased.
      - serious
      - Met4 straps stop at the macro halos. Met5 straps cross the macros and
        reach their supply bars.
-     - first power-grid run with DRC, LVS and static IR drop
+     - whole sign-off runs (run records First whole sign-off run and Whole
+       sign-off run of the frozen RTL): grid, DRC and LVS clean, static IR
+       drop 0.41%
    * - R12
      - The port-1 pins lie on three macro edges. The gap between the macros of
        a row was 34 um, the north strip 36 um, and the grant and crossbar wires
@@ -114,6 +116,8 @@ or the flow run that covers it. No requirement was eased.
      - An 80 um channel between the macros of a row, a 60 um north strip, and
        1.8 mm budgeted for the grant and the crossbar.
      - placed timing of the grant and crossbar paths at the slow corner
+       (run record First placement: +0.36 and +0.32 ns at the global-route
+       estimate)
    * - S1
      - With the result FIFOs full, a context reused at its last grant could
        receive a second result while the first still waited in its single
@@ -163,5 +167,5 @@ or the flow run that covers it. No requirement was eased.
      - serious
      - Reset assertion is synchronised as well as release. The pointers freeze
        on a clock edge one cycle before the rest of the domain is reset.
-     - reset synchroniser structure in the ``crossings`` sign-off check; each
-       reset run
+     - reset synchroniser structure in the ``crossings`` sign-off check
+       (passes); each reset run. Metastability itself is not simulated.

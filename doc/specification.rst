@@ -344,7 +344,8 @@ Signals use met1 to met4 only, and no signal crosses a macro. The macros take
 3.04 mm\ :sup:`2`. The die is sized from the synthesised cell area so that
 standard cells, taps included, fill 55% of the core area outside the macros
 and their halos at placement, with an aspect ratio of at most 1.5. The figures
-of the first synthesis and the outline they give are in the Runs record.
+of the first synthesis and the outline they give are in the run record
+First synthesis and the lane count.
 
 Power grid
 ----------

@@ -3,7 +3,8 @@ Routability of the bank channels
 
 Runs on the placement of commit ``bcb9736`` and its successors, 8 threads.
 
-With the split clock gates and the placement settings of record 03, global
+With the split clock gates and the placement settings of the run record
+Synthesis margin, scan enable tree and the first clock tree, global
 routing overflowed by 953 to 1,375 tracks. 1,216 of the 1,345 tracks of one
 run were in the bank-block channels, with a peak of 215% in the south write
 channel, and another run stopped with GRT-0116.

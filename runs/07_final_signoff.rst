@@ -17,7 +17,7 @@ the project's own checks of the routed design.
    FAIL  clocks       slew/func/tt_025C_1v80: 158.23 ps (at most 150); 65 of 17151 pins over
    SIGNOFF FAIL alrakis_tha (not signed off): 26 passed; failed: antenna, clocks, electrical
 
-.. list-table:: Before and after the fixes of record 06
+.. list-table:: Before and after the fixes of the first whole sign-off run
    :header-rows: 1
 
    * - item

@@ -5,7 +5,7 @@ Each row is a run that decided something, at the slow corner unless noted.
 WNS and TNS are setup slack, hold is the worst hold slack over ss and ff,
 overflow is global-route overflow in tracks, DRC counts router markers (or
 sign-off DRC markers where named), and area is standard-cell area. The
-record of each run is the file of the same number. ``runs/signoff.csv``
+record of each run has the run's name as its title. ``runs/signoff.csv``
 holds the figures of the last whole sign-off run, written by its
 ``--record``.
 

@@ -3,7 +3,7 @@ source $::env(FLOW_DIR)/setup.tcl
 # the routed database that the flow hands on, with its routing report
 set stage $::env(ROUTED_STAGE)
 set drc_report [expr {[info exists ::env(DRC_REPORT)] ? $::env(DRC_REPORT) : "$report_dir/$stage.drc.rpt"}]
-set pending_file [file join [file dirname [info script]] .. signoff pending]
+set pending_file [expr {[info exists ::env(PENDING_FILE)] ? $::env(PENDING_FILE) : [file join [file dirname [info script]] .. signoff pending]}]
 
 set ::clock_tree_built 1
 load_stage $stage {ss ff}

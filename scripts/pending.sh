@@ -3,7 +3,7 @@
 verdict() {
   local check=$1 item=$2 passed=$3 text=$4
   local pending
-  pending=$(dirname "${BASH_SOURCE[0]}")/../signoff/pending
+  pending=${PENDING_FILE:-$(dirname "${BASH_SOURCE[0]}")/../signoff/pending}
   local reason=""
   if [ -f "$pending" ]; then
     reason=$(awk -v key="$check/$item" '$1 == key { $1 = ""; sub(/^ +/, ""); print; exit }' "$pending")

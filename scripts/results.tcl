@@ -1,6 +1,11 @@
 # A failing item listed in signoff/pending as check/item is open, not failed,
 # and a listed item that passes fails until its row is removed.
-set results_pending_file [file normalize [file join [file dirname [info script]] .. signoff pending]]
+# PENDING_FILE replaces the list, so that the bad-input cases see raw verdicts
+if {[info exists ::env(PENDING_FILE)]} {
+  set results_pending_file $::env(PENDING_FILE)
+} else {
+  set results_pending_file [file normalize [file join [file dirname [info script]] .. signoff pending]]
+}
 set results_pending {}
 set results_failed 0
 set results_passed 0

@@ -6,6 +6,9 @@ cases=$root/tests/cases
 out=$root/build/checks/cases
 group=$1
 mkdir -p "$out"
+
+# the cases are judged without the open list, which would turn their failures into open items
+export PENDING_FILE=/dev/null
 layout_shell=(openroad -no_init -no_splash -threads 4 -exit)
 
 passed=0

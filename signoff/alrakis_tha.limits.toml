@@ -82,3 +82,10 @@ load_ff = 20
 [[goal]]
 figure = "bench_queries_per_kcycle"
 min = 980
+
+# outline at 55% utilization: 1,055,465 um2 of cells and taps at placement of the
+# frozen RTL need 1,919,027 um2 of rows; the twelve macros with their halos and
+# channels take 3,324,149 um2 beside them
+[[goal]]
+figure = "die_area_um2"
+max = 5250000

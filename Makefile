@@ -38,10 +38,9 @@ $(KIT)/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib | $(KIT)
 	sed -e '/^ *max_transition *: *0\.04 *;/d' $< > $@.tmp
 	mv $@.tmp $@
 
-# the memory LEFs carry no antenna figures for their inputs
-$(KIT)/%.lef: $(SRAM_DIR)/lef/%.lef | $(KIT)
-	awk '{ print } /DIRECTION INPUT ;/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@.tmp
-	mv $@.tmp $@
+# gate areas of the memory inputs, traced in the kit's netlist of each macro
+$(KIT)/%.lef: $(SRAM_DIR)/lef/%.lef $(SRAM_DIR)/spice/%.spice scripts/macro_antenna.py | $(KIT)
+	python3 scripts/macro_antenna.py $< $(word 2,$^) $* $@
 
 $(KIT) $(BUILD) $(LOGS) $(REPORTS):
 	mkdir -p $@
@@ -179,3 +178,5 @@ doc/layout.png: $(BUILD)/layout_routed.png
 
 clean:
 	rm -rf $(BUILD) $(KIT)
+
+-include mk/views.mk

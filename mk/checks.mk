@@ -17,13 +17,13 @@ LAYOUT_SHELL = openroad -no_init -no_splash -threads 4 -exit
 CI_FLOW_TARGET ?= eco
 CI_EQUIVALENCE_TARGET ?= equivalence
 
-.PHONY: check-routed check-cases-routed-drc ci signoff-checks signoff-sources signoff-early check-floorplan check-reset-states \
+.PHONY: check-routed check-antennas check-cases-routed-drc ci signoff-checks signoff-sources signoff-early check-floorplan check-reset-states \
         check-reset-states-netlist check-clock-tree check-hold-buffers check-scan-shift \
         check-cases-placed check-cases-routed
 
 # every step runs, and the first failures are named at the end
 CI_STEPS = signoff-sources $(CI_FLOW_TARGET) signoff-early $(CI_EQUIVALENCE_TARGET) \
-           check-floorplan check-reset-states check-cases-placed check-routed check-cases-routed-drc
+           check-floorplan check-reset-states check-cases-placed check-routed check-antennas check-cases-routed-drc
 
 ci:
 	@failed=""; \
@@ -79,7 +79,8 @@ signoff-checks:
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) || failed=" signoff"; \
 	for step in check-floorplan check-clock-tree check-hold-buffers check-reset-states \
-	            check-reset-states-netlist check-scan-shift check-routed check-cases-placed check-cases-routed; do \
+	            check-reset-states-netlist check-scan-shift check-routed check-antennas check-cases-placed \
+	            check-cases-routed check-views check-cases-views; do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff-checks: failed:$$failed"; exit 1; fi; \
@@ -91,6 +92,14 @@ ROUTED_STAGE ?= 5_1_eco
 
 check-routed: $(BUILD)/$(ROUTED_STAGE).odb
 	$(STAGE_ENV) ROUTED_STAGE=$(ROUTED_STAGE) $(PNR_RUN) scripts/check_routed.tcl
+
+# Antennas of the routed layout as OpenROAD reads them from the DEF. The router's own
+# check credited a memory input's net with its driver and passed a met4 run that this
+# check, like sign-off's, judges against the memory's gate alone.
+check-antennas: $(BUILD)/$(ROUTED_STAGE).odb $(MACRO_LEFS)
+	mkdir -p $(CHECKS)
+	DEF=$(BUILD)/$(ROUTED_STAGE).def REPORT=$(CHECKS)/antennas.rpt MACRO_LEFS="$(MACRO_LEFS)" \
+	  $(LAYOUT_SHELL) scripts/check_antennas.tcl
 
 # the routed check fails on a routing report with one marker
 check-cases-routed-drc: $(BUILD)/$(ROUTED_STAGE).odb

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# usage: run_cases.sh placed|routed; each case is a bad input that its check must fail on
+# usage: run_cases.sh placed|routed|views; each case is a bad input that its check must fail on
 set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cases=$root/tests/cases
@@ -60,6 +60,11 @@ placed)
   fi
   expect reset_states_unknown "FAIL netlist" \
     env OUT="$out/reset_states_unknown" "$root/scripts/check_reset_states.sh" "$cases/reset_states_unknown.sv"
+  expect antenna_long_met4 "FAIL violations" \
+    env DEF="$cases/antenna_long_met4.def" REPORT="$out/antenna_long_met4.rpt" MACRO_LEFS="$root/build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef $root/build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef" \
+      "${layout_shell[@]}" "$root/scripts/check_antennas.tcl"
+  expect macro_antenna_untraced "input pins not traced" \
+    python3 "$root/scripts/macro_antenna.py" "$cases/macro_antenna_untraced.lef" "$cases/macro_antenna_untraced.spice" latch_macro "$out/macro_antenna_untraced.lef"
   expect scan_shift_broken "chain 5 does not shift" \
     env OUT="$out/scan_shift_broken" "$root/scripts/check_scan_shift.sh" "$cases/scan_shift_broken.sv" "$cases/scan_shift_broken.chains"
   ;;
@@ -77,8 +82,45 @@ routed)
       "${layout_shell[@]}" "$root/scripts/check_clock_tree.tcl"
   fi
   ;;
+views)
+  handoff=${HANDOFF_DIR:-$root/build/alrakis_tha/handoff}
+  odb=${ODB:-$root/build/alrakis_tha/6_final.odb}
+  read -r -a pnr_run <<< "${PNR_RUN:?PNR_RUN must name the layout shell}"
+  python=${PYTHON_EXE:-python3}
+  design=${DESIGN:-alrakis_tha}
+  if needs "$handoff/$design.lef" "$handoff/$design.def" "$handoff/$design.gds"; then
+    for name in lef_pin_wrong_edge lef_pin_dropped lef_no_obstructions; do
+      sed -f "$cases/$name.sed" "$handoff/$design.lef" > "$out/$name.lef"
+    done
+    lef_pins=(env DEF="$handoff/$design.def" GDS="$handoff/$design.gds" SETTINGS="$root/flow/alrakis_tha/setup.tcl"
+              "$python" "$root/scripts/check_lef_pins.py")
+    expect lef_pin_wrong_edge "FAIL lef/edges" env LEF="$out/lef_pin_wrong_edge.lef" "${lef_pins[@]}"
+    expect lef_pin_dropped "FAIL lef/names" env LEF="$out/lef_pin_dropped.lef" "${lef_pins[@]}"
+    expect lef_no_obstructions "FAIL lef/obstructions/routing" env LEF="$out/lef_no_obstructions.lef" "${lef_pins[@]}"
+  fi
+  if needs "$handoff/${design}_ss_100C_1v60.lib" "$handoff/${design}_ss_100C_1v60.spef" "$handoff/${design}_func.sdc" "$odb"; then
+    awk -f "$cases/liberty_shifted_arc.awk" "$handoff/${design}_ss_100C_1v60.lib" > "$out/liberty_shifted_arc.lib"
+    liberty_views() {
+      local work=$out/liberty_shifted_arc
+      env CORNER=ss STEP=flat HANDOFF_DIR="$handoff" ODB="$odb" WORK_DIR="$work" "${pnr_run[@]}" "$root/scripts/check_liberty_views.tcl" &&
+        env CORNER=ss STEP=wrapper HANDOFF_DIR="$handoff" WORK_DIR="$work" LIBERTY="$out/liberty_shifted_arc.lib" \
+          "${pnr_run[@]}" "$root/scripts/check_liberty_views.tcl"
+    }
+    expect liberty_shifted_arc "FAIL ss/setup/q_data" liberty_views
+  fi
+  if needs "$handoff/${design}_func.sdc" "$handoff/$design.v"; then
+    for name in mode_sdc_missing_port mode_sdc_source_line mode_sdc_procedure_call mode_sdc_project_path; do
+      sed -f "$cases/$name.sed" "$handoff/${design}_func.sdc" > "$out/$name.sdc"
+    done
+    mode_sdc=(env MODE=func HANDOFF_DIR="$handoff" "${pnr_run[@]}" "$root/scripts/check_mode_sdc.tcl")
+    expect mode_sdc_missing_port "FAIL func/read" env MODE_SDC="$out/mode_sdc_missing_port.sdc" "${mode_sdc[@]}"
+    expect mode_sdc_source_line "FAIL func/source" env MODE_SDC="$out/mode_sdc_source_line.sdc" "${mode_sdc[@]}"
+    expect mode_sdc_procedure_call "FAIL func/procedures" env MODE_SDC="$out/mode_sdc_procedure_call.sdc" "${mode_sdc[@]}"
+    expect mode_sdc_project_path "FAIL func/paths" env MODE_SDC="$out/mode_sdc_project_path.sdc" "${mode_sdc[@]}"
+  fi
+  ;;
 *)
-  echo "usage: run_cases.sh placed|routed"
+  echo "usage: run_cases.sh placed|routed|views"
   exit 2
   ;;
 esac

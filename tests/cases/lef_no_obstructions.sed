@@ -1,0 +1,2 @@
+# the abstract without its obstructions
+/^  OBS$/,/^  END$/d

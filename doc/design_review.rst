@@ -4,7 +4,10 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements and the plan. Each fault below was shown
 with a concrete failing case. A second reading of the plan and the
-requirements later gave the cases S1 to S6. The fix is in the plan and the
+requirements later gave the cases S1 to S6. A later change of the floorplan
+(narrower gaps in the north row, query pins over the queue macros, the die
+sized with the growth by repair) was reviewed the same way, by a reviewer who
+had no part in it, and gave the cases F1 to F5. The fix is in the plan and the
 Specification, and the last column names the testbench run (``+test=NAME``)
 or the flow run that covers it. No requirement was eased.
 
@@ -169,3 +172,47 @@ or the flow run that covers it. No requirement was eased.
        on a clock edge one cycle before the rest of the domain is reset.
      - reset synchroniser structure in the ``crossings`` sign-off check
        (passes); each reset run. Metastability itself is not simulated.
+   * - F1
+     - The east region, about 0.5 mm wide, holds the lanes, contexts,
+       crossbar, resolver and result FIFOs, about 0.63 mm\ :sup:`2` of cells
+       before growth by repair against 1.0 mm\ :sup:`2` of rows, so it runs
+       near 80% while the die is sized for 55%.
+     - high
+     - None in the plan. The placer spreads the lanes into the bank channels
+       and the south strip, and the trial placement and global route of the
+       55% outline showed the east region below 100% of the routing capacity
+       everywhere. The tightest places were in the north row.
+     - run record Outline at 55% utilization (global route, 0 overflow)
+   * - F2
+     - The channel above bank row 3 carries the index read data, the query
+       words bound for the contexts and the write data of the east bank
+       macro, 88 to 109 horizontal nets against about 80 met3 tracks after
+       derating.
+     - medium
+     - None. Global routing uses the full capacity of each layer, and met1
+       adds tracks over the halos. The channel routed without overflow.
+     - run record Outline at 55% utilization
+   * - F3
+     - The plan assigns no route to the nets that cross the north row. With
+       32 um between the halos, the gap between the index and the first
+       queue macro would need about 90 tracks.
+     - medium
+     - The gaps of the north row hold no cells (a soft blockage over each),
+       so their whole width carries crossing wires, and the global route is
+       redone in full where the incremental one leaves overflow beside a
+       gap.
+     - run record Outline at 55% utilization
+   * - F4
+     - The pin edges of the plan did not match the macro LEFs (four
+       ``addr1`` bits on the south edge of the 256x32, ``clk0``, ``csb0`` and
+       ``web0`` on the west edge of the 512x32).
+     - low
+     - The Specification gives the pin edges of both macros as a table read
+       from the LEFs.
+     - Specification, Floorplan
+   * - F5
+     - 54.9% at placement against 55% leaves no room if 55% were a maximum.
+     - low
+     - 55% is the nominal figure, held within one point by the floorplan
+       check.
+     - ``check-floorplan`` (placement/utilization)

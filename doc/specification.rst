@@ -308,10 +308,28 @@ Floorplan
      - 4
      - 0.763 mm\ :sup:`2`
 
-Port 0 of each macro has its pins on the south edge and, for part of the
-address, on the west edge. Port 1 has its data and clock on the north edge,
-its address and select on the east edge, and two address bits on the south
-edge.
+The pins of both macros, by edge of the unrotated macro:
+
+.. list-table:: Macro pin edges
+   :header-rows: 1
+
+   * - edge
+     - 512x32
+     - 256x32
+   * - south
+     - ``din0``, ``dout0``, ``wmask0``, two bits of ``addr0``, two bits of
+       ``addr1``
+     - ``din0``, ``dout0``, ``wmask0``, ``clk0``, one bit of ``addr0``, four
+       bits of ``addr1``
+   * - west
+     - seven bits of ``addr0``, ``clk0``, ``csb0``, ``web0``
+     - seven bits of ``addr0``, ``csb0``, ``web0``
+   * - north
+     - ``dout1``, ``clk1``, two bits of ``addr1``
+     - ``dout1``, ``clk1``, one bit of ``addr1``
+   * - east
+     - five bits of ``addr1``, ``csb1``
+     - three bits of ``addr1``, ``csb1``
 
 West strip
    About 150 um wide, with the link pins, input registers, link FIFOs and the
@@ -333,19 +351,32 @@ North row
    The index macro at the west and the three queue macros east of it, MX, with
    their write ports toward the query pins and their read ports toward the bank
    block. A strip of at least 60 um between these macros and the north edge
-   holds the query input logic. The row is 4 x 479.8 = 1,919 um wide.
+   holds the query input logic. The macros stand 48 um apart, which leaves a
+   32 um channel between their halos for the port-0 address and select pins on
+   one side and the port-1 pins on the other. The row is 4 x 479.8 + 3 x 48 =
+   2,063 um wide, and with the tap margins at both ends it is narrower than the
+   width that the cell area asks for, so the cell area sets the outline.
+
+Query pins
+   Each queue macro stores one 32-bit word of the query, so the pins of that
+   word stand in bit order on the north edge over the macro's data inputs,
+   between 100 and 300 um from its west edge. ``q_valid`` and ``q_ready`` stand
+   over the middle queue macro, and ``clk_core`` stands in the middle of the
+   north row.
 
 East region
-   About 0.7 mm wide: the lookup, contexts and arbiter beside the bank block at
+   About 0.5 mm wide: the lookup, contexts and arbiter beside the bank block at
    mid-height, then the crossbar, the lanes in a column, the resolver and the
    result FIFOs, with the ``clk_ro`` logic beside the east pins.
 
 Signals use met1 to met4 only, and no signal crosses a macro. The macros take
 3.04 mm\ :sup:`2`. The die is sized from the synthesised cell area so that
 standard cells, taps included, fill 55% of the core area outside the macros
-and their halos at placement, with an aspect ratio of at most 1.5. The figures
-of the first synthesis and the outline they give are in the run record
-First synthesis and the lane count.
+and their halos at placement, with an aspect ratio of at most 1.5. Repair at
+placement adds buffers and upsizes cells, so the synthesised area with the scan
+flops is scaled by 1.27, the growth measured at placement of the frozen RTL.
+The result is a die of 2,120.1 x 2,461.6 um (5.22 mm\ :sup:`2`) at 54.9%
+utilization (run record Outline at 55% utilization).
 
 Power grid
 ----------

@@ -2,14 +2,14 @@ set def_file $::env(DEF)
 set settings_file $::env(SETTINGS)
 set chains_file [expr {[info exists ::env(CHAINS_OUT)] ? $::env(CHAINS_OUT) : ""}]
 
-# Utilization at placement is held to 55 +- 3 points. The outline is set once from
-# the first synthesis, and later RTL changes, the scan swap and repair move the cell
-# area by a few percent, which does not justify moving every macro and pin.
+# Utilization at placement is held to 55% within one point, which is what sizing the
+# die from the synthesized area and the measured growth by repair can promise.
 set utilization_target 55.0
-set utilization_tolerance 3.0
+set utilization_tolerance 1.0
 set aspect_ratio_limit 1.5
 set channel_min 60.0
 set bank_channel_min 80.0
+set north_gap_min 48.0
 set north_strip_min 60.0
 set tap_row_min 14.0
 set signal_layers {met1 met2 met3 met4}
@@ -109,6 +109,7 @@ setting_at_least write_channel $channel_min
 setting_at_least read_channel $channel_min
 setting_at_least north_strip $north_strip_min
 setting_at_least bank_gap $bank_channel_min
+setting_at_least north_gap $north_gap_min
 set halo [setting macro_halo]
 if {$halo ne ""} {
   report settings/macro_halo [expr {$halo > 0}] "$halo um"
@@ -252,6 +253,8 @@ foreach one $macros {
     set least $channel_min
     if {[lsort [list $one $other]] in $bank_pairs} {
       set least $bank_channel_min
+    } elseif {$one in [dict values $north] && $other in [dict values $north]} {
+      set least $north_gap_min
     }
     if {$u1 >= $x2 && $v1 < $y2 && $v2 > $y1 && $u1 - $x2 < $least} {
       lappend narrow [format "%s to %s %.1f um (at least %g)" [plain [$one getName]] [plain [$other getName]] [expr {$u1 - $x2}] $least]

@@ -71,7 +71,8 @@ foreach inst $macros {
   lassign [macro_size [[$inst getMaster] getName]] width height
   set halo_area [expr {$halo_area + ($width + 2 * $macro_halo) * ($height + 2 * $macro_halo + $row_height)}]
 }
-set free_area [expr {($cell_area + $scan_growth) / ($core_utilization - $tap_share)}]
+set placed_area [expr {($cell_area + $scan_growth) * $placement_growth}]
+set free_area [expr {$placed_area / ($core_utilization - $tap_share)}]
 set width_by_area [expr {($free_area + $halo_area) / $core_height}]
 set width_by_north_row [expr {$north_x1 + $tap_distance + $macro_halo - $core_x0}]
 set core_width [expr {max($width_by_area, $width_by_north_row)}]
@@ -83,6 +84,7 @@ set aspect [expr {max($die_width, $die_height) / min($die_width, $die_height)}]
 puts "die from the synthesized area"
 puts [format "  standard cells       %9d cells %12.0f um2" $cell_count $cell_area]
 puts [format "  scan flop growth     %25.0f um2" $scan_growth]
+puts [format "  placed cells         %25.0f um2  (growth %.2f by repair)" $placed_area $placement_growth]
 puts [format "  tap share            %24.2f %%" [expr {100 * $tap_share}]]
 puts [format "  utilization target   %24.2f %%" [expr {100 * $core_utilization}]]
 puts [format "  free area needed     %25.0f um2  (cells / (utilization - taps))" $free_area]
@@ -94,7 +96,7 @@ puts [format "  core width           %25.2f um" $core_width]
 puts [format "  east region          %25.2f um" [expr {$core_x0 + $core_width - $bank_x1}]]
 puts [format "  die                  %12.2f x %.2f um, aspect %.2f" $die_width $die_height $aspect]
 set row_area [expr {$core_width * $core_height - $halo_area}]
-set expected [expr {($cell_area + $scan_growth) / $row_area + $tap_share}]
+set expected [expr {$placed_area / $row_area + $tap_share}]
 puts [format "  expected utilization %24.1f %%" [expr {100 * $expected}]]
 if {$width_by_north_row > $width_by_area} {
   puts "  the north row, not the cell area, sets the width"
@@ -148,16 +150,18 @@ foreach y $row_y {
   soft_blockage $gap_x1 $y $gap_x2 [expr {$y + $mouth_depth}]
   soft_blockage $gap_x1 [expr {$y + $bank_height - $mouth_depth}] $gap_x2 [expr {$y + $bank_height}]
 }
+
+# The gaps of the north row carry the wires from the north strip to the top channel, and
+# a soft blockage over each keeps global placement out of it. With 48 um gaps held to
+# 30% only, the cells placed in the gap between the second and third queue macros had
+# 374 nets, which overflowed the gap's two ends.
 foreach x [lrange $north_x 1 end] {
-  set x1 [expr {$x - $north_gap + $macro_halo}]
-  set x2 [expr {$x - $macro_halo}]
-  soft_blockage $x1 $north_y $x2 [expr {$north_y + $mouth_depth}]
-  soft_blockage $x1 [expr {$north_y + $queue_height - $mouth_depth}] $x2 [expr {$north_y + $queue_height}]
+  soft_blockage [expr {$x - $north_gap + $macro_halo}] $north_y [expr {$x - $macro_halo}] [expr {$north_y + $queue_height}]
 }
 
-# Partial blockages hold the channels and the gaps of the north row to 30% at global
-# placement. Filled to the placement density, the channels took logic of the west strip
-# and the east region, and its nets overflowed the channel mouths by over 1,300 tracks.
+# Partial blockages hold the channels to 30% at global placement. Filled to the
+# placement density, the channels took logic of the west strip and the east region, and
+# its nets overflowed the channel mouths by over 1,300 tracks.
 # The legalizer takes a partial blockage as a hard one, so placement removes these
 # before it legalizes.
 set channel_density 30
@@ -167,10 +171,6 @@ foreach channel $horizontal_channels {
   create_blockage -region [list $bank_x0 $y1 $bank_x1 $y2] -max_density $channel_density
 }
 create_blockage -region [list $gap_x1 $bank_y0 $gap_x2 $bank_y1] -max_density $channel_density
-foreach x [lrange $north_x 1 end] {
-  create_blockage -region [list [expr {$x - $north_gap + $macro_halo}] $north_y [expr {$x - $macro_halo}] \
-    [expr {$north_y + $queue_height}]] -max_density $channel_density
-}
 
 # pins by interface, each on its own edge
 set pin_regions [dict create \
@@ -178,9 +178,32 @@ set pin_regions [dict create \
   top [format "top:%.2f-%.2f" [lindex $north_x 0] $north_x1] \
   right "right:*" \
   bottom [format "bottom:%.2f-%.2f" $bank_x0 $bank_x1]]
+set query_pins [ports_matching {q_data* q_valid q_ready}]
 foreach {side patterns} $pin_sides {
-  set names [lsearch -all -inline -not -exact [ports_matching $patterns] clk_core]
+  set names [ports_matching $patterns]
+  set names [lsearch -all -inline -not -exact $names clk_core]
+  foreach name $query_pins {
+    set names [lsearch -all -inline -not -exact $names $name]
+  }
   set_io_pin_constraint -pin_names $names -region [dict get $pin_regions $side]
+}
+
+# Each queue macro stores one 32-bit word of the query, so that word's pins stand
+# in bit order over the macro's data inputs, which face north. The handshake pins
+# stand over the middle macro.
+foreach word {0 1 2} {
+  set inst [find_macro sky130_sram_1kbyte_1rw1r_32x256_8 "*u_queue\[$word\].*"]
+  set x0 [microns [[$inst getBBox] xMin]]
+  set names {}
+  for {set bit 0} {$bit < 32} {incr bit} {
+    lappend names "q_data\[[expr {32 * $word + $bit}]\]"
+  }
+  set region [format "top:%.2f-%.2f" [expr {$x0 + $query_pin_span_x0}] [expr {$x0 + $query_pin_span_x1}]]
+  set_io_pin_constraint -pin_names $names -region $region
+  set_io_pin_constraint -pin_names $names -group -order
+  if {$word == 1} {
+    set_io_pin_constraint -pin_names {q_valid q_ready} -region $region
+  }
 }
 
 # clk_core in the middle of the north edge: from the corner, the trunk of

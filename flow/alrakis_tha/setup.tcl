@@ -41,6 +41,9 @@ set dont_use_cells {
 # floorplan
 set site unithd
 set core_utilization 0.55
+# Repair at placement adds buffers and upsizes cells: the placed cells of the
+# frozen RTL came to 1.274 times the synthesized area with the scan flops.
+set placement_growth 1.27
 set max_aspect_ratio 1.5
 set core_margin {5.52 5.44}
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
@@ -51,7 +54,7 @@ set write_channel 60
 set read_channel 60
 set bank_gap 80
 set top_channel 60
-set north_gap 60
+set north_gap 48
 set north_strip 60
 set mouth_depth 30
 
@@ -66,6 +69,9 @@ set pin_sides {
   right  {ro_* clk_ro rst_ro_n}
   bottom {test_mode scan_* clk_scan}
 }
+# query data pins over the data inputs of a queue macro, from its west edge
+set query_pin_span_x0 100
+set query_pin_span_x1 300
 set pin_hor_layer met3
 set pin_ver_layer met2
 set signal_layers met1-met4

@@ -4,99 +4,13 @@ load_stage 3_place {ss ff}
 set_routing_layers -signal $signal_layers
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $conb_padding -right $conb_padding
 
-# clock schedule: offset_ns,sinks,reason, with * as the only wildcard in sinks
-set schedule {}
-set channel [open $::env(FLOW_DIR)/clock_schedule.csv]
-set header ""
-while {[gets $channel line] >= 0} {
-  set line [string trim $line]
-  if {$line eq "" || [string match "#*" $line]} {
-    continue
-  }
-  set fields [split $line ,]
-  if {$header eq ""} {
-    set header [lmap field $fields {string trim $field}]
-    continue
-  }
-  set pattern [string map {[ \\[ ] \\] ? \\?} [string trim [lindex $fields 1]]]
-  lappend schedule [list [string trim [lindex $fields 0]] $pattern]
-}
-close $channel
-
-# latency of the rising edge at a pin at the slow corner, midway between early and late
-proc clock_arrival {pin clock} {
-  with_output_to_variable text [list report_arrival -scene ss -digits 6 $pin]
-  set head "($clock ^) r "
-  set at [string first $head $text]
-  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
-    error "no arrival of $clock at [get_full_name $pin]"
-  }
-  expr {($early + $late) / 2.0}
-}
-
-# register clock pins of a clock, without the clock gates and the memories
-proc register_pins {clock} {
-  set pins {}
-  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-    set cell [get_cells -of_objects $pin]
-    if {[get_property $cell is_macro] || [string match *dlclkp* [get_property $cell ref_name]]} {
-      continue
-    }
-    lappend pins $pin
-  }
-  return $pins
-}
-
-proc arrival_spread {pins clock} {
-  set times [lsort -real [lmap pin $pins {clock_arrival $pin $clock}]]
-  list [lindex $times 0] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [lindex $times end]
-}
-
-proc memory_clock_pins {clock} {
-  set pins {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    foreach name {clk0 clk1} {
-      set pin [get_pins -quiet "[get_full_name [get_cells [$inst getName]]]/$name"]
-      if {$pin ne "" && $clock in [lmap one [get_property $pin clocks] {get_name $one}]} {
-        lappend pins $pin
-      }
-    }
-  }
-  return $pins
-}
-
-proc planned_offset {pin} {
-  set name [string map {\\ ""} [get_full_name $pin]]
-  foreach entry $::schedule {
-    if {[string match [lindex $entry 1] $name]} {
-      return [lindex $entry 0]
-    }
-  }
-  return 0.0
-}
-
-proc report_clocks {title} {
-  puts "clock tree, $title"
-  foreach clock $::clocks {
-    lassign [arrival_spread [register_pins $clock] $clock] earliest mean latest
-    puts [format "  %-8s registers %.3f to %.3f ns, mean %.3f, skew %.3f" $clock $earliest $latest $mean \
-      [expr {$latest - $earliest}]]
-    foreach pin [memory_clock_pins $clock] {
-      set time [clock_arrival $pin $clock]
-      puts [format "  %-8s %-55s %.3f ns, %+.3f from the mean, planned %+.2f" $clock \
-        [string map {\\ ""} [get_full_name $pin]] $time [expr {$time - $mean}] [planned_offset $pin]]
-    }
-  }
-}
+set schedule [read_clock_schedule $::env(FLOW_DIR)/clock_schedule.csv]
+set clocks {clk_core clk_fe clk_ro}
 
 # Each root mux stands beside its clock pin, so that the tree starts at the edge where
 # its clock enters. Placement leaves it wherever its select and scan clock pull it, and
 # the trunk from the pin then costs over a nanosecond. The muxes are kept as they are,
 # since the scan constraints name their outputs.
-set clocks {clk_core clk_fe clk_ro}
 set root_muxes {clk_core u_core_clock_mux.u_mux clk_fe u_fe_clock_mux.u_mux clk_ro u_ro_clock_mux.u_mux}
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -126,19 +40,29 @@ clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
 set_propagated_clock [all_clocks]
 
 # The builder also puts a buffer between each clock pin and its mux, which stands beside
-# the pin and needs none. It costs 0.2 ns of insertion delay.
-set pin_buffers {}
+# the pin and needs none. It costs 0.2 ns of insertion delay, and the repair refuses to
+# take it out beside a held mux, so the mux input is moved back onto the pin's net here.
+unset_dont_touch [get_cells [dict values $root_muxes]]
 foreach clock $clocks {
-  foreach iterm [[[$block findBTerm $clock] getNet] getITerms] {
+  set port_net [[$block findBTerm $clock] getNet]
+  foreach iterm [$port_net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [regexp {__clkbuf_[0-9]+$} [[$inst getMaster] getName]]} {
-      lappend pin_buffers [$inst getName]
+    if {![$iterm isInputSignal] || ![regexp {__clkbuf_[0-9]+$} [[$inst getMaster] getName]]} {
+      continue
     }
+    set buffered_net [[$inst findITerm X] getNet]
+    foreach sink [$buffered_net getITerms] {
+      if {[$sink getInst] ne $inst} {
+        $sink disconnect
+        $sink connect $port_net
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $buffered_net
+    puts "clock pin buffer of $clock taken out"
   }
 }
-if {[llength $pin_buffers]} {
-  remove_buffers {*}[lmap name $pin_buffers {get_cells $name}]
-}
+set_dont_touch [get_cells [dict values $root_muxes]]
 estimate_parasitics -placement
 report_clocks "as built"
 
@@ -217,6 +141,13 @@ puts "clock tree: [llength $delay_insts] delay cells"
 set_dont_touch $delay_insts
 report_clocks "with root delays and the schedule"
 
+# Scan chains were stitched by location before the trees stood, so neighbours in a chain
+# hung on different leaves and their shift paths at ff took most of the hold cells. Each
+# chain is put in leaf order now, and its new long links get repeaters.
+restitch_by_leaf $scan_chain_count [dbu 20] {*stage1*} {rst_*}
+estimate_parasitics -placement
+repair_design
+
 # timing behind the tree, with the port budgets at the registers' mean arrival
 set ::clock_tree_built 1
 read_sdc $sdc_file
@@ -228,7 +159,10 @@ report_worst_slack -min
 # Setup repair first, then hold at both corners. The repair leaves the tree as it stands,
 # since the schedule rests on it.
 repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin 0.1
+# The hold margin is the first percentile of what hold slack at ff lost from the tree
+# estimate to the routed parasitics, over all register endpoints (run record Hold cells
+# by path class).
+repair_timing -hold -hold_margin 0.08
 detailed_placement
 check_placement -verbose
 

@@ -19,7 +19,7 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
-# every instance as it stands, to find what the repair changes
+# every instance as it stands, to find what the edits change
 proc instance_states {} {
   set states [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -28,122 +28,130 @@ proc instance_states {} {
   return $states
 }
 
-# The last slew misses of the routed design are mended on the routed database: the
-# top of the scan enable tree and a few clock leaves, which only the real wires show.
 remove_fillers
 set before [instance_states]
 global_route -start_incremental
-unset_dont_touch [get_nets scan_enable_*]
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin 0.03
 
-# The repair leaves the scan enable tree and the clock trees alone, so the drivers of
-# the slew misses that remain there are taken one size up.
+# Scheduled clock pins are trimmed on the routed parasitics, where the offsets drift by
+# up to 0.25 ns from the tree stage. The delay cell in front of each pin takes the size
+# whose arrival on these parasitics lies nearest the plan.
+set schedule [read_clock_schedule $::env(FLOW_DIR)/clock_schedule.csv]
+set clocks {clk_core clk_fe clk_ro}
+set trim_tolerance 0.03
+set trim_cells {
+  sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
+  sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s15_2
+  sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s18_2
+  sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s25_2
+  sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s50_2
+}
+report_clocks "on the routed parasitics, before the trim"
+set trimmed_cells {}
+foreach clock $clocks {
+  lassign [arrival_spread [register_pins $clock] $clock] earliest mean latest
+  foreach pin [memory_clock_pins $clock] {
+    set target [expr {$mean + [planned_offset $pin]}]
+    set error [expr {[clock_arrival $pin $clock] - $target}]
+    if {abs($error) <= $trim_tolerance} {
+      continue
+    }
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    if {![string match clock_delay* [get_full_name $driver]]} {
+      puts [format "eco: %s is %+.3f ns off plan, with no delay cell to trim" [get_full_name $pin] $error]
+      continue
+    }
+    unset_dont_touch $driver
+    set best [get_property $driver ref_name]
+    set best_error $error
+    foreach cell $trim_cells {
+      replace_cell $driver $cell
+      set trial [expr {[clock_arrival $pin $clock] - $target}]
+      if {abs($trial) < abs($best_error)} {
+        set best $cell
+        set best_error $trial
+      }
+    }
+    replace_cell $driver $best
+    set_dont_touch $driver
+    lappend trimmed_cells [get_full_name $driver]
+    puts [format "eco: %s from %+.3f to %+.3f ns off plan with %s" [get_full_name $pin] $error $best_error $best]
+  }
+}
+puts "eco: [llength $trimmed_cells] scheduled clock pins trimmed"
+
+# The detailed routes and their diodes leave a few nets over the 0.5 ns slew limit at
+# ss, which the estimates of the route stage did not show. Each such driver is taken up
+# a size or two in place.
 proc larger_master {name} {
   if {![regexp {^(.*_)([0-9]+)$} $name -> stem size]} {
     return ""
   }
-  foreach step {1 2 4 6 8 12 16} {
+  foreach step {2 4 6 8 12 16} {
     if {$step > $size && [[ord::get_db] findMaster $stem$step] ne "NULL"} {
       return $stem$step
     }
   }
   return ""
 }
-
-# Clock pins are held to 150 ps at the typical corner. A limit of 0.22 ns here at ss
-# still left 74 pins at up to 161 ps there, so clock paths are held to 0.19 ns for
-# this step.
-set clock_slew_limit 0.19
-set_max_transition -clock_path $clock_slew_limit [all_clocks]
-with_output_to_variable slew_text {report_check_types -max_slew -violators}
 set upsized {}
-foreach line [split $slew_text \n] {
-  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
-    continue
-  }
-  set pin [get_pins $pin_name]
-  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-  set cell [get_cells -of_objects $driver]
-  set name [get_full_name $cell]
-  if {$name in $upsized} {
-    continue
-  }
-  set larger [larger_master [get_property $cell ref_name]]
-  if {$larger ne ""} {
-    unset_dont_touch $cell
-    replace_cell $cell $larger
-    lappend upsized $name
-  }
-}
-puts "eco: [llength $upsized] slew drivers upsized: $upsized"
-
-# A diode at every signal input of the memories. The router's antenna check credits a
-# net with its driver's diffusion and passed a met4 wire into din0 of a bank macro at a
-# side-area ratio of 918, which sign-off holds to 400; a diode beside the pin covers
-# every such net whatever the route.
-set block [ord::get_db_block]
-set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
-set diode_count 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {![$iterm isInputSignal] || $net eq "NULL" || [string match clk* [[$iterm getMTerm] getName]]} {
+for {set round 0} {$round < 2} {incr round} {
+  with_output_to_variable slew_text {report_check_types -max_slew -violators}
+  foreach line [split $slew_text \n] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
       continue
     }
-    set box [$iterm getBBox]
-    set diode [odb::dbInst_create $block $diode_master memory_diode_$diode_count]
-    $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-    $diode setPlacementStatus PLACED
-    [$diode findITerm DIODE] connect $net
-    incr diode_count
+    set net [get_nets -of_objects [get_pins $pin_name]]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$driver eq ""} {
+      continue
+    }
+    set cell [get_cells -of_objects $driver]
+    set larger [larger_master [get_property $cell ref_name]]
+    if {$larger ne "" && [get_full_name $cell] ni $upsized} {
+      unset_dont_touch $cell
+      replace_cell $cell $larger
+      lappend upsized [get_full_name $cell]
+    }
   }
 }
-puts "eco: $diode_count diodes at memory inputs"
-
-# the upsized clock drivers and the diodes move setup by a few tens of ps
-repair_timing -setup -setup_margin 0.05
-set_max_transition -clock_path 0.5 [all_clocks]
+puts "eco: [llength $upsized] drivers upsized for slew"
 detailed_placement
 
-# wires of every net that touches a new, resized or moved instance are routed again
-set block [ord::get_db_block]
+# a cell of another size has its pins elsewhere, so the nets of every resized or moved
+# cell are routed again
 set touched [dict create]
-foreach inst [$block getInsts] {
+foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
-  set state [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $state} {
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
     continue
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
       dict set touched [$net getName] $net
     }
   }
 }
 dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
+  odb::dbWire_destroy [$net getWire]
 }
 puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental
-
-# rerouted nets can break the antenna rule again
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -diode_only
 detailed_route -output_drc $report_dir/5_1_eco.drc.rpt \
   -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-  -top_routing_layer [lindex [split $signal_layers -] 1] \
-  -verbose 1
+  -top_routing_layer [lindex [split $signal_layers -] 1]
+
+# Setup, hold, slew and capacitance are repaired on extracted parasitics, with routing
+# and extraction after each round, and a round that makes things worse is undone. The
+# first version of this stage repaired on one extraction and rerouted every touched net
+# once, and on the 55% outline the rerouted nets' detours cost up to 2 ns of setup.
+set eco_rules $rcx_dir/rules.openrcx.sky130A.max.calibre
+repair_routed_timing -setup_margin 0.05 -hold_margin 0.03 \
+  -extract_args [list -ext_model_file $eco_rules] \
+  -route_args [list -output_drc $report_dir/5_1_eco.drc.rpt \
+    -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1]]
 set antenna_count [check_antennas -report_file $report_dir/5_1_eco.antenna.rpt]
-puts "eco: $antenna_count antenna violations after detailed routing"
+puts "eco: $antenna_count antenna violations after the repair"
 
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
@@ -167,3 +175,28 @@ report_worst_slack -min >> $eco_report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $eco_report
 report_checks -path_delay max -group_path_count 10 -format end >> $eco_report
 report_checks -path_delay min -group_path_count 10 -format end >> $eco_report
+
+# realized schedule on the parasitics of this stage
+with_output_to_variable clock_text {report_clocks "on the routed parasitics, after the trim"}
+puts $clock_text
+set channel [open $report_dir/5_1_eco.clock.rpt w]
+puts $channel $clock_text
+close $channel
+
+# the clock path of the latest core register, level by level, for the insertion budget
+set latest ""
+set latest_time 0.0
+foreach pin [register_pins clk_core] {
+  set time [clock_arrival $pin clk_core]
+  if {$time > $latest_time} {
+    set latest $pin
+    set latest_time $time
+  }
+}
+set latest_cell [get_full_name [get_cells -of_objects $latest]]
+set data_pin [get_pins -quiet $latest_cell/D]
+if {$data_pin eq ""} {
+  set data_pin [get_pins $latest_cell/SCD]
+}
+report_checks -to $data_pin -path_delay max -format full_clock_expanded -fields {cap slew fanout} -digits 3 \
+  > $report_dir/5_1_eco.clock_path.rpt

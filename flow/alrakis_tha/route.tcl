@@ -43,14 +43,27 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
-# the repair moves setup and hold on the global routes, which are then mended at both
-# corners with a small margin
-set setup_margin 0.1
+# The repair moves setup and hold on the global routes, which are then mended at both
+# corners. The lane paths lost 0.13 ns of setup from these estimates to the routed
+# parasitics, so setup is repaired with a margin above that.
+set setup_margin 0.25
 set hold_margin 0.05
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
+
+# The incremental route keeps the routes it was given and can leave a track or two of
+# overflow beside the gaps of the north row, which a whole route clears.
+if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
+  puts "route: overflow after the incremental route, routing every net again"
+  file delete $congestion_report
+  set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$markers ne "NULL"} {
+    odb::dbMarkerCategory_destroy $markers
+  }
+  global_route -congestion_report_file $congestion_report
+}
 if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
   error "route: global routing left overflow after repair, listed in $congestion_report"
 }

@@ -160,8 +160,8 @@ report_worst_slack -min
 # since the schedule rests on it.
 repair_timing -setup -skip_last_gasp
 # The hold margin is the first percentile of what hold slack at ff lost from the tree
-# estimate to the routed parasitics, over all register endpoints (run record Hold cells
-# by path class).
+# estimate to the routed parasitics over all register endpoints, 0.08 ns on the first
+# build of the 55% outline.
 repair_timing -hold -hold_margin 0.08
 detailed_placement
 check_placement -verbose

@@ -171,8 +171,6 @@ sources.VPWR = [
   ["met4", 1965.52, 2459.60],
   ["met4", 2045.52, 2.00],
   ["met4", 2045.52, 2459.60],
-  ["met4", 2125.52, 2.00],
-  ["met4", 2125.52, 2459.60],
   ["met5", 2.00, 35.44],
   ["met5", 2.00, 95.44],
   ["met5", 2.00, 155.44],
@@ -214,48 +212,48 @@ sources.VPWR = [
   ["met5", 2.00, 2315.44],
   ["met5", 2.00, 2375.44],
   ["met5", 2.00, 2435.44],
-  ["met5", 2153.10, 35.44],
-  ["met5", 2153.10, 95.44],
-  ["met5", 2153.10, 155.44],
-  ["met5", 2153.10, 215.44],
-  ["met5", 2153.10, 275.44],
-  ["met5", 2153.10, 335.44],
-  ["met5", 2153.10, 395.44],
-  ["met5", 2153.10, 455.44],
-  ["met5", 2153.10, 515.44],
-  ["met5", 2153.10, 575.44],
-  ["met5", 2153.10, 635.44],
-  ["met5", 2153.10, 695.44],
-  ["met5", 2153.10, 755.44],
-  ["met5", 2153.10, 815.44],
-  ["met5", 2153.10, 875.44],
-  ["met5", 2153.10, 935.44],
-  ["met5", 2153.10, 995.44],
-  ["met5", 2153.10, 1055.44],
-  ["met5", 2153.10, 1115.44],
-  ["met5", 2153.10, 1175.44],
-  ["met5", 2153.10, 1235.44],
-  ["met5", 2153.10, 1295.44],
-  ["met5", 2153.10, 1355.44],
-  ["met5", 2153.10, 1415.44],
-  ["met5", 2153.10, 1475.44],
-  ["met5", 2153.10, 1535.44],
-  ["met5", 2153.10, 1595.44],
-  ["met5", 2153.10, 1655.44],
-  ["met5", 2153.10, 1715.44],
-  ["met5", 2153.10, 1775.44],
-  ["met5", 2153.10, 1835.44],
-  ["met5", 2153.10, 1895.44],
-  ["met5", 2153.10, 1955.44],
-  ["met5", 2153.10, 2015.44],
-  ["met5", 2153.10, 2075.44],
-  ["met5", 2153.10, 2135.44],
-  ["met5", 2153.10, 2195.44],
-  ["met5", 2153.10, 2255.44],
-  ["met5", 2153.10, 2315.44],
-  ["met5", 2153.10, 2375.44],
-  ["met5", 2153.10, 2435.44],
-  ["met5", 2154.30, 2435.44],
+  ["met5", 2118.14, 35.44],
+  ["met5", 2118.14, 95.44],
+  ["met5", 2118.14, 155.44],
+  ["met5", 2118.14, 215.44],
+  ["met5", 2118.14, 275.44],
+  ["met5", 2118.14, 335.44],
+  ["met5", 2118.14, 395.44],
+  ["met5", 2118.14, 455.44],
+  ["met5", 2118.14, 515.44],
+  ["met5", 2118.14, 575.44],
+  ["met5", 2118.14, 635.44],
+  ["met5", 2118.14, 695.44],
+  ["met5", 2118.14, 755.44],
+  ["met5", 2118.14, 815.44],
+  ["met5", 2118.14, 875.44],
+  ["met5", 2118.14, 935.44],
+  ["met5", 2118.14, 995.44],
+  ["met5", 2118.14, 1055.44],
+  ["met5", 2118.14, 1115.44],
+  ["met5", 2118.14, 1175.44],
+  ["met5", 2118.14, 1235.44],
+  ["met5", 2118.14, 1295.44],
+  ["met5", 2118.14, 1355.44],
+  ["met5", 2118.14, 1415.44],
+  ["met5", 2118.14, 1475.44],
+  ["met5", 2118.14, 1535.44],
+  ["met5", 2118.14, 1595.44],
+  ["met5", 2118.14, 1655.44],
+  ["met5", 2118.14, 1715.44],
+  ["met5", 2118.14, 1775.44],
+  ["met5", 2118.14, 1835.44],
+  ["met5", 2118.14, 1895.44],
+  ["met5", 2118.14, 1955.44],
+  ["met5", 2118.14, 2015.44],
+  ["met5", 2118.14, 2075.44],
+  ["met5", 2118.14, 2135.44],
+  ["met5", 2118.14, 2195.44],
+  ["met5", 2118.14, 2255.44],
+  ["met5", 2118.14, 2315.44],
+  ["met5", 2118.14, 2375.44],
+  ["met5", 2118.14, 2435.44],
+  ["met5", 2119.34, 2435.44],
 ]
 sources.VGND = [
   ["met4", 85.52, 2.00],
@@ -350,45 +348,45 @@ sources.VGND = [
   ["met5", 2.00, 2285.44],
   ["met5", 2.00, 2345.44],
   ["met5", 2.00, 2405.44],
-  ["met5", 2153.10, 65.44],
-  ["met5", 2153.10, 125.44],
-  ["met5", 2153.10, 185.44],
-  ["met5", 2153.10, 245.44],
-  ["met5", 2153.10, 305.44],
-  ["met5", 2153.10, 365.44],
-  ["met5", 2153.10, 425.44],
-  ["met5", 2153.10, 485.44],
-  ["met5", 2153.10, 545.44],
-  ["met5", 2153.10, 605.44],
-  ["met5", 2153.10, 665.44],
-  ["met5", 2153.10, 725.44],
-  ["met5", 2153.10, 785.44],
-  ["met5", 2153.10, 845.44],
-  ["met5", 2153.10, 905.44],
-  ["met5", 2153.10, 965.44],
-  ["met5", 2153.10, 1025.44],
-  ["met5", 2153.10, 1085.44],
-  ["met5", 2153.10, 1145.44],
-  ["met5", 2153.10, 1205.44],
-  ["met5", 2153.10, 1265.44],
-  ["met5", 2153.10, 1325.44],
-  ["met5", 2153.10, 1385.44],
-  ["met5", 2153.10, 1445.44],
-  ["met5", 2153.10, 1505.44],
-  ["met5", 2153.10, 1565.44],
-  ["met5", 2153.10, 1625.44],
-  ["met5", 2153.10, 1685.44],
-  ["met5", 2153.10, 1745.44],
-  ["met5", 2153.10, 1805.44],
-  ["met5", 2153.10, 1865.44],
-  ["met5", 2153.10, 1925.44],
-  ["met5", 2153.10, 1985.44],
-  ["met5", 2153.10, 2045.44],
-  ["met5", 2153.10, 2105.44],
-  ["met5", 2153.10, 2165.44],
-  ["met5", 2153.10, 2225.44],
-  ["met5", 2153.10, 2285.44],
-  ["met5", 2153.10, 2345.44],
-  ["met5", 2153.10, 2405.44],
-  ["met5", 2154.30, 2405.44],
+  ["met5", 2118.14, 65.44],
+  ["met5", 2118.14, 125.44],
+  ["met5", 2118.14, 185.44],
+  ["met5", 2118.14, 245.44],
+  ["met5", 2118.14, 305.44],
+  ["met5", 2118.14, 365.44],
+  ["met5", 2118.14, 425.44],
+  ["met5", 2118.14, 485.44],
+  ["met5", 2118.14, 545.44],
+  ["met5", 2118.14, 605.44],
+  ["met5", 2118.14, 665.44],
+  ["met5", 2118.14, 725.44],
+  ["met5", 2118.14, 785.44],
+  ["met5", 2118.14, 845.44],
+  ["met5", 2118.14, 905.44],
+  ["met5", 2118.14, 965.44],
+  ["met5", 2118.14, 1025.44],
+  ["met5", 2118.14, 1085.44],
+  ["met5", 2118.14, 1145.44],
+  ["met5", 2118.14, 1205.44],
+  ["met5", 2118.14, 1265.44],
+  ["met5", 2118.14, 1325.44],
+  ["met5", 2118.14, 1385.44],
+  ["met5", 2118.14, 1445.44],
+  ["met5", 2118.14, 1505.44],
+  ["met5", 2118.14, 1565.44],
+  ["met5", 2118.14, 1625.44],
+  ["met5", 2118.14, 1685.44],
+  ["met5", 2118.14, 1745.44],
+  ["met5", 2118.14, 1805.44],
+  ["met5", 2118.14, 1865.44],
+  ["met5", 2118.14, 1925.44],
+  ["met5", 2118.14, 1985.44],
+  ["met5", 2118.14, 2045.44],
+  ["met5", 2118.14, 2105.44],
+  ["met5", 2118.14, 2165.44],
+  ["met5", 2118.14, 2225.44],
+  ["met5", 2118.14, 2285.44],
+  ["met5", 2118.14, 2345.44],
+  ["met5", 2118.14, 2405.44],
+  ["met5", 2119.34, 2405.44],
 ]

@@ -8,8 +8,11 @@ PNR_VERSION = $(shell laypnr --version 2>&1 | head -1)
 # synthesis reads its settings from the environment
 SYNTH_RUN = gatesyn tools/synth.tcl
 
-# the layout scripts are plain OpenROAD Tcl
+# the layout scripts are plain OpenROAD Tcl, and source these hooks for steps that only
+# laypnr has
 PNR_RUN = laypnr -no_init -no_splash -threads $(THREADS) -exit
+STAGE_HOOK_FILES = tools/hooks/routed_repair.tcl
+STAGE_HOOKS = ROUTED_REPAIR_HOOK=tools/hooks/routed_repair.tcl
 
 # Limits of laypnr's tree builder, which the clock script passes on. Without a bound on
 # skew the builder spends skew on data paths. The slew aim of 0.25 ns at ss leaves some

@@ -18,26 +18,35 @@ fail() {
 mkdir -p "$OUT_DIR"
 work=$(readlink -f "$OUT_DIR")
 rm -rf "$work/in"
-rm -f "$work"/{job.yaml,report.json,eqcheck.log,eqcheck.out,summary.txt,placed.v}
+rm -f "$work"/{job.yaml,report.json,eqcheck.log,eqcheck.out,summary.txt,stage.v}
 mkdir -p "$work/in"
 
-# last netlist of the flow
+# Last netlist of the flow: the final netlist, or one written from the latest stage
+# database, which is where the flow stops in CI. A file older than the placement
+# belongs to an earlier build and is passed over.
 routed=$build_dir/6_final.v
 placed_db=$build_dir/3_place.odb
+latest_db=""
+for stage in 5_1_eco 5_route 4_cts 3_place; do
+  if [[ -f $build_dir/$stage.odb && ! $build_dir/$stage.odb -ot $placed_db ]]; then
+    latest_db=$build_dir/$stage.odb
+    break
+  fi
+done
 if [[ -n ${NETLIST:-} ]]; then
   [[ -f $NETLIST ]] || fail "netlist $NETLIST is missing"
   netlist=$NETLIST
   echo "equivalence: netlist $netlist as named"
 elif [[ -f $routed && ! $routed -ot $placed_db ]]; then
   netlist=$routed
-  echo "equivalence: routed netlist $routed"
-elif [[ -f $placed_db ]]; then
-  netlist=$work/placed.v
-  LAYOUT_DB=$placed_db NETLIST_OUT=$netlist $PNR_RUN "$here/write_netlist.tcl" > "$work/write_netlist.log" 2>&1 \
-    || fail "no netlist written from $placed_db (see $work/write_netlist.log)"
-  echo "equivalence: placed netlist written from $placed_db"
+  echo "equivalence: final netlist $routed"
+elif [[ -n $latest_db ]]; then
+  netlist=$work/stage.v
+  LAYOUT_DB=$latest_db NETLIST_OUT=$netlist $PNR_RUN "$here/write_netlist.tcl" > "$work/write_netlist.log" 2>&1 \
+    || fail "no netlist written from $latest_db (see $work/write_netlist.log)"
+  echo "equivalence: netlist written from $latest_db"
 else
-  fail "no routed netlist and no placed database in $build_dir"
+  fail "no final netlist and no stage database in $build_dir"
 fi
 
 # sources and top as the design description lists them

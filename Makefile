@@ -61,13 +61,13 @@ $(eval $(call stamp,floorplan,$(FLOW_SETUP) $(FLOW)/floorplan.tcl $(FLOW)/pdn.tc
 $(eval $(call stamp,place,$(FLOW_SETUP) $(FLOW)/place.tcl $(FLOW)/scan.tcl,$(BUILD)/floorplan.stamp,$(PNR_VERSION)))
 $(eval $(call stamp,cts,$(FLOW_SETUP) $(FLOW)/cts.tcl $(FLOW)/clock_schedule.csv,$(BUILD)/place.stamp,$(PNR_VERSION) $(CTS_OPTIONS)))
 $(eval $(call stamp,route,$(FLOW_SETUP) $(FLOW)/route.tcl,$(BUILD)/cts.stamp,$(PNR_VERSION)))
-$(eval $(call stamp,eco,$(FLOW_SETUP) $(FLOW)/eco.tcl,$(BUILD)/route.stamp,$(PNR_VERSION)))
+$(eval $(call stamp,eco,$(FLOW_SETUP) $(FLOW)/eco.tcl $(STAGE_HOOK_FILES),$(BUILD)/route.stamp,$(PNR_VERSION)))
 $(eval $(call stamp,finish,$(FLOW_SETUP) $(FLOW)/finish.tcl,$(BUILD)/eco.stamp,$(PNR_VERSION)))
 $(eval $(call stamp,views,$(FLOW_SETUP) $(FLOW)/views.tcl $(FLOW)/mode_sdc.tcl $(SDC_FILES),$(BUILD)/finish.stamp,$(PNR_VERSION)))
 $(eval $(call stamp,gds,$(FLOW)/gds.py,$(BUILD)/finish.stamp $(KIT_FILES),$(GDS_VERSION)))
 
 STAGE_ENV = DESIGN=$(DESIGN) BUILD_DIR=$(BUILD) KIT_DIR=$(KIT) SDC_FILE=$(SDC_FILE) \
-            MACRO_LIBS="$(MACRO_LIBS)" MACRO_LEFS="$(MACRO_LEFS)" FLOW_DIR=$(FLOW)
+            MACRO_LIBS="$(MACRO_LIBS)" MACRO_LEFS="$(MACRO_LEFS)" FLOW_DIR=$(FLOW) $(STAGE_HOOKS)
 
 # synthesis
 synth: $(BUILD)/1_synth.v

@@ -278,6 +278,15 @@ from the read half cycle. The small ``clk_fe`` and ``clk_ro`` trees get delay
 at their roots to reach the window. The Clock schedule document lists each
 offset, its sinks and the path that needs it.
 
+A clock gate of the RTL drives every register of its enable, and some of
+these lie across the whole die. Before the ``clk_core`` tree is built, each
+core clock gate is copied for every group of at most eight of its registers
+that fit within 80 um, and each copy stands at the centre of its group. The
+copies take the gate's clock, enable and scan enable, so the tree balances
+short gated nets at its leaves instead of a gate's own tree across the die.
+The equivalence check pairs every register with the RTL's and takes the
+copies of one gate for that gate.
+
 Test structures
 ---------------
 
@@ -376,7 +385,10 @@ and their halos at placement, with an aspect ratio of at most 1.5. Repair at
 placement adds buffers and upsizes cells, so the synthesised area with the scan
 flops is scaled by 1.27, the growth measured at placement of the frozen RTL.
 The result is a die of 2,120.1 x 2,461.6 um (5.22 mm\ :sup:`2`) at 54.9%
-utilization (run record Outline at 55% utilization).
+utilization (run record Outline at 55% utilization). The copies of the clock
+gates come after the outline is set and add about 53,000 um\ :sup:`2`, so the
+core is about 57.7% full once the tree is built. Utilization is held to 55% at
+placement.
 
 Power grid
 ----------
@@ -387,6 +399,7 @@ across the whole die and reach the macros' met4 supply bars near their east
 and west edges. The block is fed only at its edge, from pins at both ends of
 the straps, and those points are the sources of the IR-drop analysis. The
 static drop may be 3% of 1.80 V (54 mV) on each of VPWR and VGND at the
-typical corner, with 5 mW in each macro (60 mW for the twelve). This budget is
-the block's share. The chip's grid above the block adds its own drop, so the
-chip plan must leave the block these 54 mV.
+typical corner, with 5 mW in each macro (60 mW for the twelve). The drops of
+the block and of the chip's grid above it add, so the 3% is shared between the
+two levels. The block is held to the whole 3% at its own level, and the
+Integration notes give the share that its measured drop takes.

@@ -115,6 +115,7 @@ for {set round 0} {$round < 2} {incr round} {
   }
 }
 puts "eco: [llength $upsized] drivers upsized for slew"
+
 detailed_placement
 
 # a cell of another size has its pins elsewhere, so the nets of every resized or moved
@@ -144,12 +145,10 @@ detailed_route -output_drc $report_dir/5_1_eco.drc.rpt \
 # Setup, hold, slew and capacitance are repaired on extracted parasitics, with routing
 # and extraction after each round, and a round that makes things worse is undone. The
 # first version of this stage repaired on one extraction and rerouted every touched net
-# once, and on the 55% outline the rerouted nets' detours cost up to 2 ns of setup.
+# once, and on the 55% outline the rerouted nets' detours cost up to 2 ns of setup. The
+# router's own command for this is named in the hook that the make include gives.
 set eco_rules $rcx_dir/rules.openrcx.sky130A.max.calibre
-repair_routed_timing -setup_margin 0.05 -hold_margin 0.03 \
-  -extract_args [list -ext_model_file $eco_rules] \
-  -route_args [list -output_drc $report_dir/5_1_eco.drc.rpt \
-    -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1]]
+source $::env(ROUTED_REPAIR_HOOK)
 set antenna_count [check_antennas -report_file $report_dir/5_1_eco.antenna.rpt]
 puts "eco: $antenna_count antenna violations after the repair"
 

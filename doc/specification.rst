@@ -364,7 +364,10 @@ North row
    32 um channel between their halos for the port-0 address and select pins on
    one side and the port-1 pins on the other. The row is 4 x 479.8 + 3 x 48 =
    2,063 um wide, and with the tap margins at both ends it is narrower than the
-   width that the cell area asks for, so the cell area sets the outline.
+   width that the cell area asks for, so the cell area sets the outline. The
+   north strip east of the last query pins, and the rows beside the east end
+   of the row, hold no logic, since the east region reaches them only round
+   the last queue macro.
 
 Query pins
    Each queue macro stores one 32-bit word of the query, so the pins of that

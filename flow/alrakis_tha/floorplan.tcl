@@ -159,6 +159,17 @@ foreach x [lrange $north_x 1 end] {
   soft_blockage [expr {$x - $north_gap + $macro_halo}] $north_y [expr {$x - $macro_halo}] [expr {$north_y + $queue_height}]
 }
 
+# East of the last query pins, the north strip and the rows beside the last queue macro
+# are reached from the east region only around that macro. The placer filled them with
+# lane logic, whose nets then ran 2 to 3 mm round the macro at over 1 ns of slew, so
+# global placement is kept out of them.
+set core_box [$block getCoreArea]
+set core_x1 [microns [$core_box xMax]]
+set core_y1 [microns [$core_box yMax]]
+set corner_x [expr {[lindex $north_x end] + $query_pin_span_x1 + $corner_clearance}]
+soft_blockage $corner_x [expr {$north_y + $queue_height}] $core_x1 $core_y1
+soft_blockage [expr {$north_x1 + $macro_halo}] [expr {$north_y - $macro_halo}] $core_x1 $core_y1
+
 # Partial blockages hold the channels to 30% at global placement. Filled to the
 # placement density, the channels took logic of the west strip and the east region, and
 # its nets overflowed the channel mouths by over 1,300 tracks.

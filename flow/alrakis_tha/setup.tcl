@@ -72,6 +72,7 @@ set pin_sides {
 # query data pins over the data inputs of a queue macro, from its west edge
 set query_pin_span_x0 100
 set query_pin_span_x1 300
+set corner_clearance 20
 set pin_hor_layer met3
 set pin_ver_layer met2
 set signal_layers met1-met4

@@ -108,7 +108,7 @@ proc copy_clock_gates {root_inst_name gate_pattern copy_master_name max_size max
       } else {
         set name "[$gate getName]_copy$index"
         set inst [odb::dbInst_create $block $copy_master $name]
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block ${name}_gclk]
         $net setSigType CLOCK
         foreach {pin input_net} $inputs {
           set held [$input_net isDoNotTouch]

@@ -7,7 +7,10 @@ with a concrete failing case. A second reading of the plan and the
 requirements later gave the cases S1 to S6. A later change of the floorplan
 (narrower gaps in the north row, query pins over the queue macros, the die
 sized with the growth by repair) was reviewed the same way, by a reviewer who
-had no part in it, and gave the cases F1 to F5. The fix is in the plan and the
+had no part in it, and gave the cases F1 to F5. Copies of the core clock
+gates at the clock-tree stage were reviewed the same way and gave the cases C1
+to C6. The flow later took the copies out again, since their equivalence could
+not be proved after repair, and the cases lapsed with them. The fix is in the plan and the
 Specification, and the last column names the testbench run (``+test=NAME``)
 or the flow run that covers it. No requirement was eased.
 
@@ -216,3 +219,51 @@ or the flow run that covers it. No requirement was eased.
      - 55% is the nominal figure, held within one point by the floorplan
        check.
      - ``check-floorplan`` (placement/utilization)
+   * - C1
+     - The copies of a gate take its enable across the die. The 43 copies of
+       ``u_lookup.u_slot[0].u_issue_gate`` span 1.25 x 0.7 mm, the farthest
+       1,552 um from the enable's driver, and each copy's clock arrives up to
+       0.92 ns before its registers. The route stage ended at -2.29 ns on
+       these ``GATE`` pins on one build.
+     - high
+     - The route and ECO stages' setup repairs closed these paths. The
+       copies were later taken out.
+     - run record Clock-gate copies proved and routed
+   * - C2
+     - Each copy adds one gate delay (0.51 ns for ``sdlclkp_4``, up to 0.72 ns
+       for a resized ``sdlclkp_1``) after the leaf. The core registers came to
+       3.79 to 4.63 ns routed, the skew to 0.85 ns and the bank ``clk1`` pins
+       to 4.59 to 4.86 ns, against a window that ends at 4.2 ns.
+     - high
+     - The copies were taken out. The insertion delay and the skew stay open
+       with their figures in the pending list.
+     - ``check-clock-tree``, run record Clock-gate copies proved and routed
+   * - C3
+     - A leaf buffer drives up to 15 copies (0.424 pF) at 0.616 ns of slew,
+       and one copy's clock pin sees 0.79 ns, over the 0.5 ns limit.
+     - medium
+     - The copies were taken out.
+     - sign-off ``electrical``
+   * - C4
+     - CI ends the flow at the ECO stage, so the equivalence check there
+       proved the placed netlist, which has no copies.
+     - medium
+     - Without a final netlist the equivalence script writes the netlist from
+       the latest stage database, the ECO stage's in CI.
+     - ``make equivalence`` in CI
+   * - C5
+     - The copies add 57,860 um\ :sup:`2` (5%) after the outline is set, so
+       the core is 57.7% full after the tree stage. Holding 55% with them
+       would take a die over the 5.25 mm\ :sup:`2` goal. 312 gates drive one
+       register each.
+     - low
+     - The copies were taken out.
+     - Specification, Floorplan; ``check-floorplan``
+   * - C6
+     - The run records, the pending list, the integration notes and the notes
+       on the tools still said that the copies had no proof, or gave figures
+       of the stock tree.
+     - low
+     - All four now give the proof, its later failure and the routed
+       figures.
+     - run record Clock-gate copies proved and routed

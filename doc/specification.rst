@@ -278,15 +278,6 @@ from the read half cycle. The small ``clk_fe`` and ``clk_ro`` trees get delay
 at their roots to reach the window. The Clock schedule document lists each
 offset, its sinks and the path that needs it.
 
-A clock gate of the RTL drives every register of its enable, and some of
-these lie across the whole die. Before the ``clk_core`` tree is built, each
-core clock gate is copied for every group of at most eight of its registers
-that fit within 80 um, and each copy stands at the centre of its group. The
-copies take the gate's clock, enable and scan enable, so the tree balances
-short gated nets at its leaves instead of a gate's own tree across the die.
-The equivalence check pairs every register with the RTL's and takes the
-copies of one gate for that gate.
-
 Test structures
 ---------------
 
@@ -388,10 +379,7 @@ and their halos at placement, with an aspect ratio of at most 1.5. Repair at
 placement adds buffers and upsizes cells, so the synthesised area with the scan
 flops is scaled by 1.27, the growth measured at placement of the frozen RTL.
 The result is a die of 2,120.1 x 2,461.6 um (5.22 mm\ :sup:`2`) at 54.9%
-utilization (run record Outline at 55% utilization). The copies of the clock
-gates come after the outline is set and add about 53,000 um\ :sup:`2`, so the
-core is about 57.7% full once the tree is built. Utilization is held to 55% at
-placement.
+utilization (run record Outline at 55% utilization).
 
 Power grid
 ----------

@@ -18,7 +18,7 @@ CI_FLOW_TARGET ?= eco
 CI_EQUIVALENCE_TARGET ?= equivalence
 
 .PHONY: check-routed check-antennas check-cases-routed-drc ci signoff-checks signoff-sources signoff-early check-floorplan check-reset-states \
-        check-reset-states-netlist check-clock-tree check-hold-buffers check-scan-shift \
+        check-reset-states-netlist check-clock-tree check-hold-buffers hold-classes check-scan-shift \
         check-cases-placed check-cases-routed
 
 # every step runs, and the first failures are named at the end
@@ -60,6 +60,10 @@ check-clock-tree: $(ROUTED_DEF) $(SLOW_SPEF) $(CLOCK_SCHEDULE)
 
 check-hold-buffers: $(ROUTED_DEF)
 	DEF=$(ROUTED_DEF) $(LAYOUT_SHELL) scripts/check_hold_buffers.tcl
+
+# hold cells by the register pin behind them, for the run records
+hold-classes: $(ROUTED_DEF)
+	DEF=$(ROUTED_DEF) MACRO_LEFS="$(MACRO_LEFS)" $(LAYOUT_SHELL) scripts/hold_classes.tcl
 
 # every chain of the routed netlist flushed in the shift mode
 check-scan-shift: $(ROUTED_DEF) $(ROUTED_NETLIST)

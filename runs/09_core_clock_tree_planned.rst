@@ -143,3 +143,7 @@ gate copies and 3,475 registers without a partner and ended with no proof
 back to the stock tree with the pin buffer taken out, and the gate copies
 stand here as a result that needs the check to learn copied clock gates,
 for example through a hint file, before it can be used.
+
+The check later proved such a netlist once registers were paired by name and
+copies of a clock gate accepted, and the flow now makes the copies (run
+record Clock-gate copies proved and routed).

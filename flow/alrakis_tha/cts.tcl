@@ -33,20 +33,10 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 
-# The core clock gates each drive the registers of one enable, spread over up to the
-# whole die, and the tree below a gate then adds levels to every branch. Each gate is
-# copied for groups of at most 8 registers within 80 um, at the group's centroid (run
-# record Core clock tree from the sinks up).
-copy_clock_gates [get_full_name [get_cells u_core_clock_mux.u_mux]] sky130_fd_sc_hd__sdlclkp_* \
-  sky130_fd_sc_hd__sdlclkp_4 8 [dbu 80]
-global_connect
-detailed_placement
-
-# trees behind the root muxes, with the skew of each bounded and leaf clusters of 120 um
+# trees behind the root muxes, with the skew of each bounded
 set tree_options [expr {[info exists ::env(CTS_OPTIONS)] ? $::env(CTS_OPTIONS) : ""}]
 clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
-  -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} -sink_clustering_size 30 \
-  -sink_clustering_max_diameter 120 {*}$tree_options
+  -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} -sink_clustering_size 30 {*}$tree_options
 set_propagated_clock [all_clocks]
 
 # The builder also puts a buffer between each clock pin and its mux, which stands beside

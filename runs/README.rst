@@ -84,3 +84,48 @@ holds the figures of the last whole sign-off run, written by its
      - 0
      - 0 router, 0 sign-off
      - 1.070 mm2
+   * - 08 outline at 55 percent
+     - ``87d6996``
+     - ECO stage
+     - -1.17 ns (flow extraction)
+     - not recorded
+     - +0.05 ns
+     - 0 after the whole route
+     - 0 router
+     - not recorded
+   * - 09 core clock tree from the sinks up
+     - ``e8a35b0`` with trial settings
+     - ECO stage
+     - +0.08 ns with gate copies, -0.35 ns stock before the ECO stage
+     - not recorded
+     - not recorded
+     - 0
+     - 0 router
+     - not recorded
+   * - 10 antenna at the memory inputs
+     - ``f44dd6d``
+     - antenna check of the ``1989a60`` layout
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - 0 antenna nets
+     - unchanged
+   * - 11 clock-gate copies proved and routed
+     - ``af3d465`` and trial settings
+     - ECO stage
+     - -0.13 ns with copies, +0.06 ns with the corner keep-out
+     - 0 with the keep-out
+     - +0.06 ns
+     - 0
+     - 0 router
+     - 1.07 mm2 with copies
+   * - 12 sign-off of the corner keep-out outline
+     - ``529b63b``
+     - sign-off
+     - -0.109 ns (2 endpoints)
+     - -0.209 ns
+     - +0.061 ns
+     - 0
+     - 0 router, 0 sign-off
+     - 1.051 mm2

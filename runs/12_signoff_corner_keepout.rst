@@ -26,6 +26,12 @@ The record check compared the run with ``runs/signoff.csv`` of the
 figures of the same layout, written by the whole run of ``128d218`` with
 ``--record``, are identical to this run's and now stand in that file.
 
+``make signoff`` on a clean checkout of ``c9dfee0``, which adds that file and
+documents only, rebuilt the same layout in 28.1 minutes and ended with
+``SIGNOFF OPEN alrakis_tha (not signed off): 28 passed; open: slack,
+electrical``, with the same figures, and ``signoff-checks: every step
+passed``.
+
 Open items
 ----------
 

@@ -56,6 +56,10 @@ endef
 
 KIT_FILES = $(MACRO_LIBS) $(MACRO_LEFS)
 
+# parasitic extraction for the hand-off views
+EXTRACT_RUN = openroad -no_init -no_splash -threads 1 -exit
+EXTRACT_VERSION = $(shell openroad -version 2>&1 | head -1)
+
 $(eval $(call stamp,synth,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk,$(KIT_FILES),$(SYNTH_VERSION) LANES=$(LANES) SDC=$(SDC_FILE)))
 $(eval $(call stamp,floorplan,$(FLOW_SETUP) $(FLOW)/floorplan.tcl $(FLOW)/pdn.tcl $(FLOW)/scan.tcl,$(BUILD)/synth.stamp,$(PNR_VERSION)))
 $(eval $(call stamp,place,$(FLOW_SETUP) $(FLOW)/place.tcl $(FLOW)/scan.tcl,$(BUILD)/floorplan.stamp,$(PNR_VERSION)))
@@ -63,7 +67,7 @@ $(eval $(call stamp,cts,$(FLOW_SETUP) $(FLOW)/cts.tcl $(FLOW)/clock_schedule.csv
 $(eval $(call stamp,route,$(FLOW_SETUP) $(FLOW)/route.tcl,$(BUILD)/cts.stamp,$(PNR_VERSION)))
 $(eval $(call stamp,eco,$(FLOW_SETUP) $(FLOW)/eco.tcl $(STAGE_HOOK_FILES),$(BUILD)/route.stamp,$(PNR_VERSION)))
 $(eval $(call stamp,finish,$(FLOW_SETUP) $(FLOW)/finish.tcl,$(BUILD)/eco.stamp,$(PNR_VERSION)))
-$(eval $(call stamp,views,$(FLOW_SETUP) $(FLOW)/views.tcl $(FLOW)/mode_sdc.tcl $(SDC_FILES),$(BUILD)/finish.stamp,$(PNR_VERSION)))
+$(eval $(call stamp,views,$(FLOW_SETUP) $(FLOW)/extract.tcl $(FLOW)/views.tcl $(FLOW)/mode_sdc.tcl $(SDC_FILES),$(BUILD)/finish.stamp,$(PNR_VERSION) $(EXTRACT_VERSION)))
 $(eval $(call stamp,gds,$(FLOW)/gds.py,$(BUILD)/finish.stamp $(KIT_FILES),$(GDS_VERSION)))
 
 STAGE_ENV = DESIGN=$(DESIGN) BUILD_DIR=$(BUILD) KIT_DIR=$(KIT) SDC_FILE=$(SDC_FILE) \
@@ -147,7 +151,16 @@ handoff: views $(LAYOUT_VIEWS)
 $(BUILD)/views.sdc: $(SDC_FILE)
 	sed '/^set_driving_cell/d' $< > $@
 
-$(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF)/$(DESIGN)_%.spef: $(BUILD)/views.stamp $(BUILD)/6_final.odb $(BUILD)/views.sdc | $(HANDOFF)
+# Parasitics of every corner by OpenROAD's extraction, which sign-off also uses. The
+# router's own extraction gave clock nets a median of 0.89 times sign-off's capacitance.
+VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).spef)
+
+$(VIEW_SPEFS) &: $(BUILD)/views.stamp $(BUILD)/6_final.def | $(HANDOFF) $(LOGS)
+	LEF_FILES="$(LAYOUT_LEFS)" DEF_FILE=$(BUILD)/6_final.def CORNERS="$(foreach corner,$(VIEW_CORNERS),$(firstword $(subst _, ,$(corner))))" \
+	  $(foreach corner,$(VIEW_CORNERS),SPEF_$(firstword $(subst _, ,$(corner)))=$(HANDOFF)/$(DESIGN)_$(corner).spef) \
+	  $(EXTRACT_RUN) $(FLOW)/extract.tcl 2>&1 | tee $(LOGS)/views_extract.log > /dev/null
+
+$(HANDOFF)/$(DESIGN)_%.lib: $(BUILD)/views.stamp $(BUILD)/6_final.odb $(BUILD)/views.sdc $(HANDOFF)/$(DESIGN)_%.spef | $(HANDOFF)
 	$(STAGE_ENV) CORNER=$(firstword $(subst _, ,$*)) HANDOFF_DIR=$(HANDOFF) VIEW_SDC=$(BUILD)/views.sdc \
 	  $(PNR_RUN) $(FLOW)/views.tcl 2>&1 | tee $(LOGS)/views_$*.log > /dev/null
 

@@ -10,11 +10,7 @@ set view_name ${design}_[dict get $corner_names $corner]
 read_timing_views $corner
 read_db $build_dir/6_final.odb
 
-# parasitics with the kit's RC rules of the same corner
-set rc_rules {ss max tt nom ff min}
-set rcx_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.[dict get $rc_rules $corner].calibre
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $handoff_dir/$view_name.spef
+# parasitics of the same corner, extracted from the final DEF as sign-off extracts them
 read_spef $handoff_dir/$view_name.spef
 
 # The constraints leave out the port drivers, which the model would otherwise count into

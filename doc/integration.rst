@@ -225,7 +225,12 @@ differs by more than 0.05 ns.
 
 Output paths timed on a view get no credit for clock reconvergence
 pessimism inside the block, which the flat block takes between the launching
-register and the reference register. They come out slightly pessimistic.
+register and the reference register. They come out slightly pessimistic. At
+ss ``q_ready`` reads -0.145 ns of setup on the view, from the core reset
+synchroniser, and the flat block +0.028 ns with 0.173 ns of that credit.
+Sign-off's output check of the same port reads +0.37 ns, because it takes
+the reference register's late clock arrival for the required time where
+this rule takes the early one.
 
 Each reset input is timed at the chip as an input with 0 ns input delay
 against its own clock, and with no hold check. This stands for the block's
@@ -415,8 +420,9 @@ inputs have changed. ``make check-views`` builds nothing and reads the files of
      - Liberty view of the functional mode, one corner each
    * - ``alrakis_tha_ss_100C_1v60.spef``, ``alrakis_tha_tt_025C_1v80.spef``,
        ``alrakis_tha_ff_n40C_1v95.spef``
-     - parasitics extracted with the kit's maximum, nominal and minimum RC
-       rules
+     - parasitics extracted from the routed DEF by OpenROAD with the kit's
+       maximum, nominal and minimum RC rules and cut resistances, exactly as
+       sign-off extracts them
    * - ``alrakis_tha_func.sdc``, ``alrakis_tha_shift.sdc``
      - constraints of each mode, with the reference registers of the budgets
        chosen at ss on the routed block

@@ -129,3 +129,12 @@ holds the figures of the last whole sign-off run, written by its
      - 0
      - 0 router, 0 sign-off
      - 1.051 mm2
+   * - 13 hand-off parasitics from sign-off's extraction
+     - ``b607363``
+     - hand-off views of the ``529b63b`` layout
+     - -0.11 ns on the ss view's constraints
+     - not recorded
+     - +0.05 ns
+     - not routed again
+     - not routed again
+     - unchanged

@@ -1,92 +1,5 @@
 source $::env(FLOW_DIR)/setup.tcl
 
-# Balanced tree for the scan enable. The sinks are split at the median of their wider
-# spread, four ways at each level, so that every sink sits behind the same number of
-# buffers. Left to timing-driven placement and repair, the enable became a chain of
-# 1,900 buffers in 54 levels, since it is constant in operation.
-proc split_at_median {items} {
-  set xs [lmap item $items {lindex $item 0}]
-  set ys [lmap item $items {lindex $item 1}]
-  set x_spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set y_spread [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [expr {$x_spread >= $y_spread ? 0 : 1}] $items]
-  set half [expr {[llength $sorted] / 2}]
-  list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
-}
-
-# the buffer stands on the item nearest the centre of its loads, which is a legal place
-proc enable_buffer {items level} {
-  set block [ord::get_db_block]
-  set x_mean [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 0}]] / [llength $items]}]
-  set y_mean [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 1}]] / [llength $items]}]
-  set nearest [lindex [lsort -integer -index 2 [lmap item $items {
-    list {*}[lrange $item 0 1] [expr {abs([lindex $item 0] - $x_mean) + abs([lindex $item 1] - $y_mean)}]
-  }]] 0]
-  lassign $nearest x y
-
-  set count [incr ::scan_enable_count]
-  set master [[ord::get_db] findMaster [lindex $::scan_enable_buffers $level]]
-  set buffer [odb::dbInst_create $block $master scan_enable_buffer_${level}_$count]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block scan_enable_${level}_$count]
-  [$buffer findITerm X] connect $net
-  foreach item $items {
-    set iterm [lindex $item 2]
-    $iterm disconnect
-    $iterm connect $net
-  }
-  lappend ::scan_enable_nets [$net getName]
-  lappend ::scan_enable_insts [$buffer getName]
-  list $x $y [$buffer findITerm A]
-}
-
-proc enable_subtree {items level} {
-  if {$level == 0} {
-    return [enable_buffer $items 0]
-  }
-  set children {}
-  foreach half [split_at_median $items] {
-    foreach quarter [split_at_median $half] {
-      lappend children [enable_subtree $quarter [expr {$level - 1}]]
-    }
-  }
-  enable_buffer $children $level
-}
-
-# buffers that synthesis left on the enable go, and every load hangs on the new tree
-proc enable_loads {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[regexp {__(clk)?buf_[0-9]+$} [[$inst getMaster] getName]]} {
-      set output [[$inst getFirstOutput] getNet]
-      lappend loads {*}[enable_loads $output]
-      $iterm disconnect
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $output
-    } else {
-      lappend loads $iterm
-    }
-  }
-  return $loads
-}
-
-proc build_enable_tree {port leaf_size} {
-  set root_net [[[ord::get_db_block] findBTerm $port] getNet]
-  set sinks [lmap iterm [enable_loads $root_net] {list {*}[flop_location [$iterm getInst]] $iterm}]
-  set levels [expr {max(0, int(ceil(log(double([llength $sinks]) / $leaf_size) / log(4))))}]
-  set ::scan_enable_count 0
-  set ::scan_enable_nets {}
-  set ::scan_enable_insts {}
-  set root [enable_subtree $sinks $levels]
-  [lindex $root 2] connect $root_net
-  puts "scan enable: [llength $sinks] sinks behind [llength $::scan_enable_insts] buffers in [expr {$levels + 1}] levels"
-}
-
 load_stage 2_floorplan ss
 set_routing_layers -signal $signal_layers
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $conb_padding -right $conb_padding
@@ -95,7 +8,9 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $conb_padding -righ
 global_placement -density $place_density
 source $::env(FLOW_DIR)/scan.tcl
 
-# scan enable tree, kept from placement and repair; buffers by level from the leaves up
+# Scan enable tree, kept from placement and repair. Left to timing-driven placement and
+# repair, the enable became a chain of 1,900 buffers in 54 levels, since it is constant
+# in operation.
 set scan_enable_buffers {
   sky130_fd_sc_hd__buf_4
   sky130_fd_sc_hd__buf_4
@@ -106,9 +21,27 @@ set scan_enable_buffers {
   sky130_fd_sc_hd__buf_16
 }
 set scan_enable_leaf 20
-build_enable_tree scan_en $scan_enable_leaf
-set_dont_touch [get_nets $scan_enable_nets]
-set_dont_touch [get_cells $scan_enable_insts]
+build_buffer_tree [[[ord::get_db_block] findBTerm scan_en] getNet] scan_enable $scan_enable_leaf $scan_enable_buffers
+set_dont_touch [get_nets [lmap entry $tree_nets {lindex $entry 1}]]
+set_dont_touch [get_cells $tree_insts]
+
+# Core reset tree, from the test-mode mux to about 970 reset pins. Repair made the flat
+# net a serial chain of about 40 buffers along the die, 8.2 ns of the 9.6 ns recovery
+# budget. Branches above the clusters take a repeater every 400 um.
+set core_reset_buffers {
+  sky130_fd_sc_hd__buf_8
+  sky130_fd_sc_hd__buf_12
+  sky130_fd_sc_hd__buf_16
+  sky130_fd_sc_hd__buf_16
+  sky130_fd_sc_hd__buf_16
+}
+set core_reset_leaf 16
+set core_reset_repeat [dbu 400]
+set core_reset_mux [[ord::get_db_block] findInst u_core_reset.u_reset_mux]
+build_buffer_tree [[$core_reset_mux getFirstOutput] getNet] core_reset $core_reset_leaf $core_reset_buffers \
+  $core_reset_repeat sky130_fd_sc_hd__buf_12
+set_dont_touch [get_nets [lmap entry $tree_nets {lindex $entry 1}]]
+set_dont_touch [get_cells $tree_insts]
 
 # Timing weights on a fifth of the late nets, and cells swell for routes to at most 85% of
 # a bin. At the default of 99% the resolver spilled into the write channel below bank 0

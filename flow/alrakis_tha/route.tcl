@@ -30,11 +30,11 @@ report_worst_slack -max
 report_tns
 report_checks -path_delay max -group_path_count 20 -format end > $report_dir/5_route.global_route.rpt
 
-# Slew and capacitance on the global routes. The scan enable tree is kept from repair
-# until here, but its top nets reach across the die and the test selects run to the
-# root muxes at three edges, so both are opened to repair now.
-unset_dont_touch [get_nets scan_enable_*]
-unset_dont_touch [get_cells scan_enable_buffer_*]
+# Slew and capacitance on the global routes. The scan enable and core reset trees are
+# kept from repair until here, but their top nets reach across the die and the test
+# selects run to the root muxes at three edges, so all are opened to repair now.
+unset_dont_touch [get_nets {scan_enable_* core_reset_*}]
+unset_dont_touch [get_cells {scan_enable_buffer_* core_reset_buffer_* core_reset_repeater_*}]
 global_route -start_incremental
 
 # Repair passes over nets that case analysis holds constant, and in the functional mode

@@ -56,7 +56,7 @@ endef
 
 KIT_FILES = $(MACRO_LIBS) $(MACRO_LEFS)
 
-# parasitic extraction for the hand-off views
+# parasitic extraction as sign-off does it, for the ECO stage and the hand-off views
 EXTRACT_RUN = openroad -no_init -no_splash -threads 1 -exit
 EXTRACT_VERSION = $(shell openroad -version 2>&1 | head -1)
 
@@ -65,7 +65,7 @@ $(eval $(call stamp,floorplan,$(FLOW_SETUP) $(FLOW)/floorplan.tcl $(FLOW)/pdn.tc
 $(eval $(call stamp,place,$(FLOW_SETUP) $(FLOW)/place.tcl $(FLOW)/scan.tcl,$(BUILD)/floorplan.stamp,$(PNR_VERSION)))
 $(eval $(call stamp,cts,$(FLOW_SETUP) $(FLOW)/cts.tcl $(FLOW)/clock_schedule.csv,$(BUILD)/place.stamp,$(PNR_VERSION) $(CTS_OPTIONS)))
 $(eval $(call stamp,route,$(FLOW_SETUP) $(FLOW)/route.tcl,$(BUILD)/cts.stamp,$(PNR_VERSION)))
-$(eval $(call stamp,eco,$(FLOW_SETUP) $(FLOW)/eco.tcl $(STAGE_HOOK_FILES),$(BUILD)/route.stamp,$(PNR_VERSION)))
+$(eval $(call stamp,eco,$(FLOW_SETUP) $(FLOW)/eco.tcl $(FLOW)/extract.tcl $(STAGE_HOOK_FILES),$(BUILD)/route.stamp,$(PNR_VERSION) $(EXTRACT_VERSION)))
 $(eval $(call stamp,finish,$(FLOW_SETUP) $(FLOW)/finish.tcl,$(BUILD)/eco.stamp,$(PNR_VERSION)))
 $(eval $(call stamp,views,$(FLOW_SETUP) $(FLOW)/extract.tcl $(FLOW)/views.tcl $(FLOW)/mode_sdc.tcl $(SDC_FILES),$(BUILD)/finish.stamp,$(PNR_VERSION) $(EXTRACT_VERSION)))
 $(eval $(call stamp,gds,$(FLOW)/gds.py,$(BUILD)/finish.stamp $(KIT_FILES),$(GDS_VERSION)))
@@ -116,7 +116,7 @@ FINAL_FILES = $(addprefix $(BUILD)/6_final,.def .v _pg.v) $(HANDOFF)/$(DESIGN).l
 
 # the last slew and hold misses, mended on the routed database
 $(BUILD)/5_1_eco.odb: $(BUILD)/eco.stamp $(BUILD)/5_route.odb
-	$(STAGE_ENV) $(PNR_RUN) $(FLOW)/eco.tcl 2>&1 | tee $(LOGS)/5_1_eco.log > /dev/null
+	$(STAGE_ENV) EXTRACT_RUN="$(EXTRACT_RUN)" $(PNR_RUN) $(FLOW)/eco.tcl 2>&1 | tee $(LOGS)/5_1_eco.log > /dev/null
 
 $(BUILD)/6_final.odb $(FINAL_FILES) &: $(BUILD)/finish.stamp $(BUILD)/5_1_eco.odb | $(HANDOFF)
 	$(STAGE_ENV) HANDOFF_DIR=$(HANDOFF) $(PNR_RUN) $(FLOW)/finish.tcl 2>&1 | tee $(LOGS)/6_finish.log > /dev/null

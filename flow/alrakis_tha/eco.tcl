@@ -6,19 +6,10 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $conb_padding -right $conb_padding
 
-# routed parasitics at both corners
-set rcx_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-extract_parasitics -ext_model_file $rcx_dir/rules.openrcx.sky130A.max.calibre
-write_spef $build_dir/5_1_eco_ss.spef
-extract_parasitics -ext_model_file $rcx_dir/rules.openrcx.sky130A.min.calibre
-write_spef $build_dir/5_1_eco_ff.spef
-read_spef -corner ss $build_dir/5_1_eco_ss.spef
-read_spef -corner ff $build_dir/5_1_eco_ff.spef
-puts "eco: before"
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -violators
-
+# The router's extraction and OpenROAD's, which sign-off uses, differ by up to a quarter
+# of a net's capacitance on this layout, and the router's read 0.17 ns more setup slack
+# on the clock-gate enables and 0.04 ns less slew at the clock pins than sign-off found.
+# The trims and the last repair rounds therefore work on OpenROAD's parasitics.
 # every instance as it stands, to find what the edits change
 proc instance_states {} {
   set states [dict create]
@@ -27,6 +18,119 @@ proc instance_states {} {
   }
   return $states
 }
+
+# the routed nets of every new, resized or moved cell
+proc touched_nets {before} {
+  set touched [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  return $touched
+}
+
+# Parasitics at ss and ff by OpenROAD's extraction, which sign-off uses, as
+# PREFIX_ss.spef and PREFIX_ff.spef. It runs in a session of its own on a DEF, since
+# OpenROAD cannot read the router's database.
+proc signoff_parasitics {prefix} {
+  set def $::build_dir/5_1_eco_parasitics.def
+  write_def $def
+  set ::env(LEF_FILES) [list $::tech_lef $::cell_lef {*}$::macro_lefs]
+  set ::env(DEF_FILE) $def
+  set ::env(CORNERS) {ss ff}
+  set ::env(SPEF_ss) ${prefix}_ss.spef
+  set ::env(SPEF_ff) ${prefix}_ff.spef
+  exec {*}$::env(EXTRACT_RUN) $::env(FLOW_DIR)/extract.tcl > ${prefix}_extract.log 2>@1
+  file delete $def
+  read_spef -corner ss ${prefix}_ss.spef
+  read_spef -corner ff ${prefix}_ff.spef
+}
+
+# pins over their slew or capacitance limit at ss
+proc electrical_misses {} {
+  with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
+  llength [lsearch -all [split $text \n] {*VIOLATED*}]
+}
+
+# drivers of clock nets whose pins are over the slew aim at ss
+proc clock_slew_misses {aim} {
+  set drivers [dict create]
+  foreach net [get_nets -hierarchical *] {
+    set db_net [[ord::get_db_block] findNet [get_full_name $net]]
+    if {$db_net eq "NULL" || [$db_net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set slew [get_property $pin slew_max]
+      if {$slew > $aim} {
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {$driver ne ""} {
+          dict set drivers [get_full_name $driver] $db_net
+        }
+        puts [format "eco: clock pin %s at %.3f ns of slew" [get_full_name $pin] $slew]
+        break
+      }
+    }
+  }
+  dict values $drivers
+}
+
+# A clock driver below the largest clock buffer takes that. The net below a root buffer,
+# which the builder places at the clock pin, can run a millimetre to the first branches,
+# and takes a repeater for all its loads part way along, so every sink of the clock gains
+# the same delay. Doubling the root buffer or routing its net at twice the width and
+# spacing made the far end slower. Other nets are listed and left. Returns the nets to
+# route again.
+proc mend_clock_slew {nets} {
+  set largest sky130_fd_sc_hd__clkbuf_16
+  set changed {}
+  foreach net $nets {
+    set driver [[lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
+    set master [[$driver getMaster] getName]
+    if {[string match sky130_fd_sc_hd__clkbuf_* $master] && $master ne $largest} {
+      unset_dont_touch [get_cells [$driver getName]]
+      replace_cell [get_cells [$driver getName]] $largest
+      puts "eco: clock driver [$driver getName] from $master to $largest"
+      continue
+    }
+    set input_net [[$driver findITerm A] getNet]
+    set feeder [lindex [lmap iterm [$input_net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    if {$feeder eq "" || ![string match *_clock_mux.u_mux [[$feeder getInst] getName]]} {
+      puts "eco: clock net [$net getName] behind $master is not below a root buffer, left as it is"
+      continue
+    }
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set x_mean [expr {[tcl::mathop::+ {*}[lmap iterm $loads {lindex [flop_location [$iterm getInst]] 0}]] / [llength $loads]}]
+    set y_mean [expr {[tcl::mathop::+ {*}[lmap iterm $loads {lindex [flop_location [$iterm getInst]] 1}]] / [llength $loads]}]
+    lassign [flop_location $driver] x0 y0
+    set x [expr {$x0 + $::root_repeater_share * ($x_mean - $x0)}]
+    set y [expr {$y0 + $::root_repeater_share * ($y_mean - $y0)}]
+    set pins [lmap iterm $loads {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+    set repeater [insert_buffer -buffer_cell $largest -load_pins $pins -location [list [microns $x] [microns $y]] \
+      -buffer_name [$net getName]_repeater -net_name [$net getName]_repeated]
+    set db_repeater [[ord::get_db_block] findInst [get_full_name $repeater]]
+    [[$db_repeater findITerm X] getNet] setSigType CLOCK
+    lappend changed $net
+    puts [format "eco: clock net %s takes a repeater for its %d loads at %.1f %.1f um" [$net getName] [llength $loads] [microns $x] [microns $y]]
+  }
+  return $changed
+}
+set root_repeater_share 0.55
+
+signoff_parasitics $build_dir/5_1_eco
+puts "eco: before"
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+
 
 remove_fillers
 set before [instance_states]
@@ -120,19 +224,7 @@ detailed_placement
 
 # a cell of another size has its pins elsewhere, so the nets of every resized or moved
 # cell are routed again
-set touched [dict create]
-foreach inst [[ord::get_db_block] getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
+set touched [touched_nets $before]
 dict for {name net} $touched {
   odb::dbWire_destroy [$net getWire]
 }
@@ -147,8 +239,57 @@ detailed_route -output_drc $report_dir/5_1_eco.drc.rpt \
 # first version of this stage repaired on one extraction and rerouted every touched net
 # once, and on the 55% outline the rerouted nets' detours cost up to 2 ns of setup. The
 # router's own command for this is named in the hook that the make include gives.
-set eco_rules $rcx_dir/rules.openrcx.sky130A.max.calibre
+set eco_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 source $::env(ROUTED_REPAIR_HOOK)
+
+# rounds on sign-off's parasitics, each routed incrementally
+set signoff_rounds 3
+set round_setup_margin 0.03
+set round_hold_margin 0.02
+set round_slew_aim 0.49
+for {set round 1} {$round <= $signoff_rounds} {incr round} {
+  signoff_parasitics $build_dir/5_1_eco_round
+  set setup [worst_slack -max -scene ss]
+  set hold [worst_slack -min -scene ff]
+  set slow_clock_pins [clock_slew_misses $round_slew_aim]
+  set electrical [electrical_misses]
+  puts [format "eco: round %d on sign-off's parasitics: setup %.3f ns, hold %.3f ns, %d clock nets over %.2f ns of slew, %d slew and capacitance misses" \
+    $round $setup $hold [llength $slow_clock_pins] $round_slew_aim $electrical]
+  if {$setup >= 0 && $hold >= 0 && [llength $slow_clock_pins] == 0 && $electrical == 0} {
+    break
+  }
+  set before [instance_states]
+  global_route -start_incremental
+  set mended_nets [mend_clock_slew $slow_clock_pins]
+  if {$electrical > 0} {
+    repair_design
+  }
+  if {$setup < $round_setup_margin} {
+    repair_timing -setup -setup_margin $round_setup_margin
+  }
+  if {$hold < $round_hold_margin} {
+    repair_timing -hold -hold_margin $round_hold_margin
+  }
+  detailed_placement
+  set touched [touched_nets $before]
+  foreach net $mended_nets {
+    dict set touched [$net getName] $net
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: round $round routes [dict size $touched] nets again"
+  if {[dict size $touched] == 0} {
+    global_route -end_incremental
+    break
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $report_dir/5_1_eco.drc.rpt \
+    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer [lindex [split $signal_layers -] 1]
+}
 set antenna_count [check_antennas -report_file $report_dir/5_1_eco.antenna.rpt]
 puts "eco: $antenna_count antenna violations after the repair"
 
@@ -157,13 +298,9 @@ global_connect
 check_placement -verbose
 save_stage 5_1_eco
 
-# the result at the slow corner with the maximum rules
-extract_parasitics -ext_model_file $rcx_dir/rules.openrcx.sky130A.max.calibre
-write_spef $build_dir/5_1_eco_ss.spef
-extract_parasitics -ext_model_file $rcx_dir/rules.openrcx.sky130A.min.calibre
-write_spef $build_dir/5_1_eco_ff.spef
-read_spef -corner ss $build_dir/5_1_eco_ss.spef
-read_spef -corner ff $build_dir/5_1_eco_ff.spef
+# the result on sign-off's parasitics
+signoff_parasitics $build_dir/5_1_eco
+file delete {*}[glob -nocomplain $build_dir/5_1_eco_round*]
 set eco_report $report_dir/5_1_eco.rpt
 puts "eco: after"
 report_worst_slack -max

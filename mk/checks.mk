@@ -105,10 +105,14 @@ check-antennas: $(BUILD)/$(ROUTED_STAGE).odb $(MACRO_LEFS)
 	DEF=$(BUILD)/$(ROUTED_STAGE).def REPORT=$(CHECKS)/antennas.rpt MACRO_LEFS="$(MACRO_LEFS)" \
 	  $(LAYOUT_SHELL) scripts/check_antennas.tcl
 
-# the routed check fails on a routing report with one marker
+# the routed check fails on a routing report with one marker, and without parasitics
 check-cases-routed-drc: $(BUILD)/$(ROUTED_STAGE).odb
 	mkdir -p $(CHECKS)/cases
 	if $(STAGE_ENV) ROUTED_STAGE=$(ROUTED_STAGE) DRC_REPORT=tests/cases/routed_drc_marker.rpt \
 	  $(PNR_RUN) scripts/check_routed.tcl > $(CHECKS)/cases/routed_drc_marker.log 2>&1; then \
 	  echo "case routed_drc_marker: the check passed on a bad input"; exit 1; fi
 	grep -m1 "FAIL drc" $(CHECKS)/cases/routed_drc_marker.log
+	if $(STAGE_ENV) ROUTED_STAGE=$(ROUTED_STAGE) SPEF_PREFIX=tests/cases/no_such_stage \
+	  $(PNR_RUN) scripts/check_routed.tcl > $(CHECKS)/cases/routed_no_parasitics.log 2>&1; then \
+	  echo "case routed_no_parasitics: the check passed on a bad input"; exit 1; fi
+	grep -m1 "FAIL parasitics" $(CHECKS)/cases/routed_no_parasitics.log

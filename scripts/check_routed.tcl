@@ -81,14 +81,22 @@ if {![file exists $drc_report]} {
   verdict drc [expr {$markers == 0}] "$markers router DRC markers in $drc_report"
 }
 
-# setup and hold with the routed parasitics, maximum rules at ss and minimum at ff
-set rcx_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-extract_parasitics -ext_model_file $rcx_dir/rules.openrcx.sky130A.max.calibre
-write_spef $build_dir/check_routed_ss.spef
-extract_parasitics -ext_model_file $rcx_dir/rules.openrcx.sky130A.min.calibre
-write_spef $build_dir/check_routed_ff.spef
-read_spef -corner ss $build_dir/check_routed_ss.spef
-read_spef -corner ff $build_dir/check_routed_ff.spef
+# Setup and hold on the parasitics that the ECO stage extracted from this database as
+# sign-off does. The router's own extraction read this layout 0.35 ns apart from them
+# from one run to the next.
+set spef_prefix [expr {[info exists ::env(SPEF_PREFIX)] ? $::env(SPEF_PREFIX) : "$build_dir/$stage"}]
+set spef_files [list ss ${spef_prefix}_ss.spef ff ${spef_prefix}_ff.spef]
+set missing [lmap file [dict values $spef_files] {expr {[file exists $file] ? [continue] : $file}}]
+if {[llength $missing]} {
+  verdict parasitics 0 "no parasitics of the stage: $missing"
+} else {
+  dict for {corner file} $spef_files {
+    if {[file mtime $file] < [file mtime $build_dir/$stage.odb]} {
+      verdict parasitics 0 "$file is older than $stage.odb"
+    }
+    read_spef -corner $corner $file
+  }
+}
 foreach {item kind} {setup max hold min} {
   with_output_to_variable text [list report_worst_slack -$kind -digits 3]
   if {![regexp {worst slack \S+ (-?[0-9.]+)} $text -> slack]} {

@@ -138,3 +138,12 @@ holds the figures of the last whole sign-off run, written by its
      - not routed again
      - not routed again
      - unchanged
+   * - 14 core reset tree and repair on sign-off's parasitics
+     - ``15c9c58``
+     - ECO stage, on sign-off's extraction
+     - +0.092 ns
+     - 0
+     - +0.046 ns
+     - 0
+     - 0 router
+     - 1.059 mm2

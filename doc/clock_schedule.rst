@@ -39,12 +39,12 @@ sink, since skew buys nothing on a loop.
 Realized offsets
 ----------------
 
-The figures are at ss on the routed, extracted layout of commit ``529b63b``,
-from the ECO stage's own extraction (``build/alrakis_tha/reports/5_1_eco.clock.rpt``).
-The offset counts from the mean of the unscheduled ``clk_core`` registers,
-4.983 ns on that extraction. On sign-off's parasitics of the same layout the
-project's clock check finds the worst scheduled sink,
-``u_bank[0].u_bank.u_sram_first.u_macro/clk1``, 0.145 ns from plan, within
+The figures are at ss on sign-off's parasitics of the routed layout, as the
+ECO stage extracts them (``build/alrakis_tha/reports/5_1_eco.clock.rpt``), on
+the build of the Release 1.0 sign-off. The offset counts from the mean of the
+unscheduled ``clk_core`` registers, 5.049 ns. The project's clock check,
+on sign-off's own SPEF of the same layout, finds the worst scheduled sink,
+``u_bank[0].u_bank.u_sram_second.u_macro/clk1``, 0.021 ns from plan, within
 the 0.15 ns tolerance.
 
 .. list-table::
@@ -55,41 +55,41 @@ the 0.15 ns tolerance.
      - offset
      - from plan
    * - ``u_bank[0].u_bank.u_sram_first.u_macro/clk1``
-     - 5.626 ns
-     - +0.644 ns
-     - +0.144 ns
+     - 5.563 ns
+     - +0.514 ns
+     - +0.014 ns
    * - ``u_bank[0].u_bank.u_sram_second.u_macro/clk1``
-     - 5.459 ns
-     - +0.477 ns
-     - -0.023 ns
+     - 5.570 ns
+     - +0.521 ns
+     - +0.021 ns
    * - ``u_bank[1].u_bank.u_sram_first.u_macro/clk1``
-     - 5.621 ns
-     - +0.639 ns
-     - +0.139 ns
+     - 5.562 ns
+     - +0.513 ns
+     - +0.013 ns
    * - ``u_bank[1].u_bank.u_sram_second.u_macro/clk1``
-     - 5.457 ns
-     - +0.474 ns
-     - -0.026 ns
+     - 5.568 ns
+     - +0.519 ns
+     - +0.019 ns
    * - ``u_bank[2].u_bank.u_sram_first.u_macro/clk1``
-     - 5.505 ns
-     - +0.523 ns
-     - +0.023 ns
+     - 5.564 ns
+     - +0.515 ns
+     - +0.015 ns
    * - ``u_bank[2].u_bank.u_sram_second.u_macro/clk1``
-     - 5.474 ns
-     - +0.491 ns
-     - -0.009 ns
+     - 5.562 ns
+     - +0.513 ns
+     - +0.013 ns
    * - ``u_bank[3].u_bank.u_sram_first.u_macro/clk1``
-     - 5.507 ns
-     - +0.524 ns
-     - +0.024 ns
+     - 5.538 ns
+     - +0.489 ns
+     - -0.011 ns
    * - ``u_bank[3].u_bank.u_sram_second.u_macro/clk1``
-     - 5.474 ns
-     - +0.491 ns
-     - -0.009 ns
+     - 5.542 ns
+     - +0.492 ns
+     - -0.008 ns
 
-The unscheduled memory clock pins lie from -0.270 ns
-(``u_link_ingest.u_ingest.u_index.u_sram.u_macro/clk0``) to +0.134 ns
-(``u_query_queue.u_queue[2].u_sram.u_macro/clk0``) from the same mean.
+The unscheduled memory clock pins lie from -0.182 ns
+(``u_query_queue.u_queue[0].u_sram.u_macro/clk0``) to +0.025 ns
+(``u_bank[1].u_bank.u_sram_first.u_macro/clk0``) from the same mean.
 
 Insertion budget
 ----------------
@@ -97,8 +97,10 @@ Insertion budget
 The window of 3.0 to 4.2 ns at every sink, with the ``clk1`` pins 0.5 ns
 after the mean, needs the core registers at a mean of about 3.5 ns. The
 budget below is set against the latest core register of the same run,
-``u_lanes[1].u_lane_pair.u_stage[0].held[32]``, whose clock runs through the
-root mux, the trunk, an RTL clock gate and the gate's own tree.
+``u_resolver.u_context[1].u_queue.u_entry[2].word[31]``, whose clock runs
+through the root mux, the trunk, an RTL clock gate and the gate's own tree.
+The routed figures are the early arrivals of the ECO stage's report, with the
+constraints' 5% derate; the late arrival of the register is 5.24 ns.
 
 .. list-table::
    :header-rows: 1
@@ -108,25 +110,28 @@ root mux, the trunk, an RTL clock gate and the gate's own tree.
      - routed at ss
    * - clock pin and root mux
      - 0.40 ns
-     - 0.37 ns
+     - 0.38 ns
    * - trunk to the gate's leaf buffer
      - 2.00 ns (5 levels)
-     - 3.52 ns (8 levels)
+     - 3.48 ns (9 levels, one of them the ECO stage's repeater below the
+       root buffer)
    * - clock gate
      - 0.50 ns
-     - 0.39 ns
+     - 0.37 ns
    * - below the gate
      - 0.60 ns (1 to 2 levels)
-     - 1.04 ns (2 levels)
+     - 0.76 ns (2 levels)
    * - total
      - 3.50 ns
-     - 5.32 ns
+     - 4.98 ns
 
 The trunk is where the budget is lost. The clock pin stands in the middle of
 the north edge, and the farthest core registers lie about 3.5 mm of wire away
-at the south corners. The tree builder reaches them through eight levels of
-``clkbuf_16`` with nets of up to 0.19 pF, at 0.28 to 0.55 ns a level. On
-sign-off's parasitics the core registers lie at 4.85 to 5.48 ns, with 0.629 ns
-of skew, and the insertion delay and skew of ``clk_core`` stay open. The
-``clk_fe`` registers lie at 3.49 to 3.73 ns and the ``clk_ro`` registers at
-3.43 to 3.48 ns, both within the window.
+at the south corners. The tree builder puts its root buffer beside the root
+mux and reaches the registers through nine levels of ``clkbuf_16`` and
+``clkbuf_8``, at 0.23 to 0.51 ns a level, and pads every branch to the gated
+ones, whose gates it reaches 1.7 ns before the last register. On sign-off's
+parasitics the core registers lie at 4.81 to 5.24 ns with 0.434 ns of skew,
+so the insertion delay of ``clk_core`` stays open. The ``clk_fe`` registers
+lie at 3.45 to 3.63 ns and the ``clk_ro`` registers at 3.52 to 3.56 ns, both
+within the window.

@@ -7,10 +7,9 @@ timing view and parasitics for each of the corners ``ss_100C_1v60``,
 ``tt_025C_1v80`` and ``ff_n40C_1v95``, the routed netlist with and without
 supplies, and the constraints of the functional and shift modes.
 
-The block is not signed off. Figures below come from ``make signoff`` on a
-clean checkout of commit ``529b63b`` (run record Sign-off of the corner
-keep-out outline), unless another run is named. Its open items are listed in
-the README and in ``signoff/pending``.
+Figures below come from ``make signoff`` on a clean checkout of commit
+``8483c17`` (run record Release 1.0 sign-off), unless another run is named.
+The block's open items are listed in the README and in ``signoff/pending``.
 
 Outline and pins
 ----------------
@@ -83,18 +82,18 @@ its tree, placed beside the pin, which passes ``clk_scan`` instead while
      - 9.615 ns
      - north
      - 3.0 to 4.2 ns
-     - registers 4.85 to 5.48 ns on sign-off's parasitics, memory clock
-       pins 4.71 to 5.63 ns on the ECO stage's extraction
+     - registers 4.81 to 5.24 ns, memory clock pins 4.87 to 5.57 ns, on
+       sign-off's parasitics
    * - ``clk_fe``
      - 12.5 ns
      - west
      - 3.0 to 4.2 ns
-     - registers 3.49 to 3.73 ns on sign-off's parasitics
+     - registers 3.45 to 3.63 ns on sign-off's parasitics
    * - ``clk_ro``
      - 12.5 ns
      - east
      - 3.0 to 4.2 ns
-     - registers 3.43 to 3.48 ns on sign-off's parasitics
+     - registers 3.52 to 3.56 ns on sign-off's parasitics
    * - ``clk_scan``
      - 40 ns
      - south
@@ -103,7 +102,7 @@ its tree, placed beside the pin, which passes ``clk_scan`` instead while
 
 The window is the one that the chip's top tree is built for, so that the block
 is balanced with its neighbours by the arrival at its clock pins. The
-``clk_core`` tree misses it by up to 1.4 ns, so until it is mended the chip
+``clk_core`` tree misses it by up to 1.37 ns, so until it is mended the chip
 must balance ``clk_core`` against the insertion delay that the views give
 (``min_clock_tree_path`` and ``max_clock_tree_path`` at the clock pin) rather
 than against the window.
@@ -111,7 +110,7 @@ than against the window.
 The clock schedule has one offset inside the block: the ``clk1`` pins of the
 eight bank macros arrive 0.5 ns after the mean of the core registers. The
 Clock schedule document gives the offset, its sinks and the path that needs
-it. The offset is realised within 0.145 ns of plan on sign-off's parasitics,
+it. The offset is realised within 0.021 ns of plan on sign-off's parasitics,
 against a tolerance of 0.15 ns. The chip sees it only through the views.
 
 Port budgets
@@ -226,11 +225,12 @@ differs by more than 0.05 ns.
 Output paths timed on a view get no credit for clock reconvergence
 pessimism inside the block, which the flat block takes between the launching
 register and the reference register. They come out slightly pessimistic. At
-ss ``q_ready`` reads -0.145 ns of setup on the view, from the core reset
-synchroniser, and the flat block +0.028 ns with 0.173 ns of that credit.
-Sign-off's output check of the same port reads +0.37 ns, because it takes
-the reference register's late clock arrival for the required time where
-this rule takes the early one.
+ss the views check reads at least +0.396 ns of setup at every port of the
+flat block (``scan_out[7]`` the worst, ``q_ready`` +0.563 ns), and each view
+agrees with it within 8 ps. Sign-off's output checks read more than this rule,
+because they take the reference register's late clock arrival for the
+required time where this rule takes the early one (run record Hand-off
+parasitics from sign-off's extraction).
 
 Each reset input is timed at the chip as an input with 0 ns input delay
 against its own clock, and with no hold check. This stands for the block's
@@ -354,9 +354,9 @@ more drop inside the block than measured.
 
 The static IR-drop limit is 3% of 1.80 V (54 mV) on each rail, and the drops
 of the chip grid and of the block add. The block's static drop was measured at
-6.92 mV (0.38%) on VGND and 6.18 mV (0.34%) on VPWR at the typical corner, with
-233.3 mW in the block and 5 mW in each memory. This level takes 0.38 points of
-the 3%, which leaves 2.62% (47.1 mV) to the chip's grid up to the block's edge
+6.96 mV (0.39%) on VGND and 6.28 mV (0.35%) on VPWR at the typical corner, with
+235.0 mW in the block and 5 mW in each memory. This level takes 0.39 points of
+the 3%, which leaves 2.61% (47.0 mV) to the chip's grid up to the block's edge
 pins. The 5 mW for each
 memory is the specification's figure, not a measurement.
 

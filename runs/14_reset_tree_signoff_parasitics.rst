@@ -101,14 +101,28 @@ Drivers below ``clkbuf_16`` are upsized, and a net over the aim behind a
 Clock tree
 ----------
 
-Two more settings of the tree builder were tried on the same placement, at
-the tree stage: clusters of up to 64 sinks within 150 um gave ``clk_core``
-registers at 4.365 to 4.633 ns against 4.358 to 4.663 ns, and the builder's
-own copies of clock gates (``-clone_clock_gates``) made no copy and the same
-tree. Neither went further. The builder reports that ``clk_core`` reaches its
-clock gates 1.73 ns before the last register, which is the depth of the trees
-below the gates, so the rest of the tree is padded to it (run record Core
-clock tree from the sinks up).
+Three more attempts at the ``clk_core`` insertion delay were made on the
+same placement. The builder reports that ``clk_core`` reaches its clock gates
+1.73 ns before the last register, which is the depth of the trees below the
+gates, and the rest of the tree is padded to it (run record Core clock tree
+from the sinks up).
+
+- Clusters of up to 64 sinks within 150 um: registers at 4.365 to 4.633 ns
+  at the tree stage, against 4.358 to 4.663 ns. Not taken further.
+- The builder's own copies of clock gates (``-clone_clock_gates``): no copy
+  was made, and the tree was the same. Not taken further.
+- Each clock gate moved to the centre of the registers that it drives before
+  the tree is built. Placement had left 226 of the 286 gates more than 100 um
+  from their registers (the resolver's queue-entry gates 1.1 mm), beside
+  their enable logic. The registers of one gate still span a median of
+  523 um and up to 2.3 mm, and the builder then reached the gates 1.98 ns
+  before the last register. Routed and through the ECO stage, the core
+  registers came to 4.54 to 5.06 ns with 0.517 ns of skew, 0.2 ns earlier,
+  but setup ended at -0.12 ns after three rounds, so the move was dropped.
+
+The depth below the gates follows the spread of each gate's registers, which
+only copies of the gates for compact groups shortened (run record Clock-gate
+copies proved and routed).
 
 Figures
 -------

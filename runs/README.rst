@@ -147,3 +147,12 @@ holds the figures of the last whole sign-off run, written by its
      - 0
      - 0 router
      - 1.059 mm2
+   * - 15 release 1.0 sign-off
+     - ``8483c17``
+     - sign-off and ``--release``, SIGNOFF PASS
+     - +0.093 ns
+     - 0
+     - +0.043 ns
+     - 0
+     - 0 router, 0 sign-off
+     - 1.062 mm2

@@ -97,7 +97,7 @@ cts: $(BUILD)/4_cts.odb
 $(BUILD)/4_cts.odb: $(BUILD)/cts.stamp $(BUILD)/3_place.odb
 	$(STAGE_ENV) CTS_OPTIONS="$(CTS_OPTIONS)" $(PNR_RUN) $(FLOW)/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log > /dev/null
 
-.PHONY: gds views handoff picture-routed signoff
+.PHONY: gds views handoff picture-routed signoff clock-picture
 
 HANDOFF = $(BUILD)/handoff
 
@@ -185,6 +185,13 @@ signoff: $(BUILD)/1_synth.v $(BUILD)/6_final.def $(BUILD)/6_final.gds handoff
 
 # layout picture for the README, from the routed layout
 picture: doc/layout.png
+
+# the planned clk_core tree over the floorplan, for the Clock schedule
+clock-picture: doc/clock_tree.png
+
+doc/clock_tree.png: $(BUILD)/4_cts.def scripts/clock_tree_picture.py $(MACRO_LEFS)
+	python3 scripts/clock_tree_picture.py $< $(BUILD)/clock_tree.svg $(addprefix --lef ,$(MACRO_LEFS))
+	$(IMAGE_SCALE) $(BUILD)/clock_tree.svg -strip -colors 64 PNG8:$@
 
 doc/layout.png: $(BUILD)/layout_routed.png
 	cp $< $@

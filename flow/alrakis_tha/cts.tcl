@@ -33,39 +33,6 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 
-# trees behind the root muxes, with the skew of each bounded
-set tree_options [expr {[info exists ::env(CTS_OPTIONS)] ? $::env(CTS_OPTIONS) : ""}]
-clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
-  -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} -sink_clustering_size 30 {*}$tree_options
-set_propagated_clock [all_clocks]
-
-# The builder also puts a buffer between each clock pin and its mux, which stands beside
-# the pin and needs none. It costs 0.2 ns of insertion delay, and the repair refuses to
-# take it out beside a held mux, so the mux input is moved back onto the pin's net here.
-unset_dont_touch [get_cells [dict values $root_muxes]]
-foreach clock $clocks {
-  set port_net [[$block findBTerm $clock] getNet]
-  foreach iterm [$port_net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || ![regexp {__clkbuf_[0-9]+$} [[$inst getMaster] getName]]} {
-      continue
-    }
-    set buffered_net [[$inst findITerm X] getNet]
-    foreach sink [$buffered_net getITerms] {
-      if {[$sink getInst] ne $inst} {
-        $sink disconnect
-        $sink connect $port_net
-      }
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $buffered_net
-    puts "clock pin buffer of $clock taken out"
-  }
-}
-set_dont_touch [get_cells [dict values $root_muxes]]
-estimate_parasitics -placement
-report_clocks "as built"
-
 # added delay cells keep the clock type of their nets, and are kept from repair once all are in
 proc delay_clock {cell args} {
   set inst [insert_buffer -buffer_cell $cell {*}$args]
@@ -107,16 +74,176 @@ proc delay_to {target probe clock cells loads_command name} {
   expr {[clock_arrival $probe $clock] - $target}
 }
 
-# Delay at the root of each tree brings the mean of its registers to the plan. Every
-# sink of the tree gains the same, so one register stands for all while the cells go in.
-set register_latency 3.45
+set delay_insts {}
 set delay_tolerance 0.06
+
+# clk_fe and clk_ro trees by the builder, with the skew of each bounded. It builds one for
+# clk_core too, whose cells are taken out again for the planned tree below.
+set tree_options [expr {[info exists ::env(CTS_OPTIONS)] ? $::env(CTS_OPTIONS) : ""}]
+clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
+  -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} -sink_clustering_size 30 {*}$tree_options
+set core_mux [$block findInst u_core_clock_mux.u_mux]
+set core_net [[$core_mux findITerm X] getNet]
+puts "clk_core: [strip_clock_buffers $core_net] cells of the builder's tree taken out"
+
+# clk_core tree, planned in the Clock schedule: each gated register group behind a copy
+# of its clock gate and each group of free registers behind a leaf buffer, taps over
+# them, a level of inverters over the taps, and root buffers at the mux, with repeaters
+# on every long link
+set core_gates {}
+set free_registers {}
+set core_sinks {}
+foreach item [clock_loads $core_net] {
+  set master [[[lindex $item 2] getInst] getMaster]
+  if {[string match *dlclkp* [$master getName]]} {
+    lappend core_gates [[lindex $item 2] getInst]
+  } elseif {[$master isBlock]} {
+    lappend core_sinks $item
+  } else {
+    lappend free_registers $item
+  }
+}
+clock_blockages [dbu [expr {$macro_halo + 2}]]
+set trunk_grid [dbu 20]
+set trunk_pitch [dbu 900]
+set trunk_launch [dbu 250]
+set trunk_buffer sky130_fd_sc_hd__clkbuf_16
+set trunk_inverter sky130_fd_sc_hd__inv_16
+lassign [$core_mux getLocation] mux_x mux_y
+set trunk_root [list $mux_x $mux_y]
+set trunk_prefix core_trunk
+set trunk_count 0
+set trunk_insts {}
+
+# Copies of each gate for groups of at most 16 registers within 120 um. The enable of a
+# gate and its copies is split off its logic by one buffer and spread by a buffer tree
+# whose nets repair leaves alone, so that every copy sees the same signal through
+# buffers only and the equivalence check pairs them. Since repair cannot mend those
+# nets, every branch of 400 um or more gets repeaters.
+set gate_copy_count 0
+set enable_nets {}
+set enable_buffers {sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__buf_16}
+set copy_count 0
+foreach gate $core_gates {
+  set members [copy_clock_gate $gate 16 [dbu 120] sky130_fd_sc_hd__sdlclkp_4]
+  incr copy_count [expr {[llength $members] - 1}]
+  foreach member $members {
+    lappend core_sinks [list {*}[iterm_location [$member findITerm CLK]] [$member findITerm CLK]]
+  }
+  if {[llength $members] == 1} {
+    continue
+  }
+  set pins [lmap member $members {get_pins [$member getName]/GATE}]
+  lassign [group_centre [lmap member $members {iterm_location [$member findITerm GATE]}]] ex ey
+  set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $pins -location [list [microns $ex] [microns $ey]] \
+    -buffer_name gate_enable -net_name gate_enable]
+  set enable_net [[[$block findInst [get_full_name $buffer]] getFirstOutput] getNet]
+  lappend enable_nets [$enable_net getName]
+  build_buffer_tree $enable_net gate_enable_[llength $enable_nets] 4 $enable_buffers [dbu 400] sky130_fd_sc_hd__buf_8 1
+  lappend enable_nets {*}[lmap entry $tree_nets {lindex $entry 1}]
+}
+hold_enable_trees
+puts "clk_core: [llength $core_gates] clock gates with $copy_count copies"
+
+# free registers in groups like the gated ones
+set leaf_groups [sink_groups $free_registers 16 [dbu 120]]
+lappend core_sinks {*}[group_drivers $leaf_groups sky130_fd_sc_hd__clkbuf_4 core_leaf]
+puts "clk_core: [llength $free_registers] registers without a gate behind [llength $leaf_groups] leaf buffers"
+
+# Taps of at most 16 sinks within 400 um, and above them inverters for up to 16 taps
+# within 1 mm, until at most 60 remain for the root. The levels above the taps invert,
+# and the links from the root take one inverter more where their count is odd.
+set top_items [trunk_levels $core_sinks {16 16 60} [list [dbu 400] [dbu 1000] [dbu 100000]] \
+  [list $trunk_buffer $trunk_inverter] core_tree]
+set levels_above [expr {[llength $trunk_level_insts] - 1}]
+
+# root buffers beside the mux, each driving at most 11 links, so that none carries the
+# inputs of all of them
+set root_groups [sink_groups $top_items 11 [dbu 100000]]
+foreach group $root_groups {
+  set root [trunk_cell core_trunk_root_[incr trunk_count] $trunk_buffer $mux_x $mux_y]
+  lassign [$root getLocation] root_x root_y
+  foreach item $group {
+    set input [trunk_link $root_x $root_y $item [expr {$levels_above % 2}]]
+    $input disconnect
+    $input connect [[$root getFirstOutput] getNet]
+  }
+  [$root findITerm A] connect $core_net
+}
+puts "clk_core: [llength $root_groups] root buffers, [llength $trunk_insts] tree cells"
+detailed_placement
+set_propagated_clock [all_clocks]
+
+# Each tap is trimmed to the latest mean of the registers behind it. On sign-off's
+# parasitics the taps of one build, trimmed equal here, came later by 0.044 ns and by
+# 0.088 ns for each mm from the mux to the tap, since the placement estimate gives long
+# clock nets two thirds of the capacitance that their routes have. The ECO stage
+# therefore balances the taps again on sign-off's parasitics.
+estimate_parasitics -placement
+set trim_cells [dict create \
+  sky130_fd_sc_hd__clkbuf_2 0.25 \
+  sky130_fd_sc_hd__clkdlybuf4s25_2 0.55 \
+  sky130_fd_sc_hd__clkdlybuf4s50_2 0.90]
+foreach pass {1 2} {
+  set tap_means {}
+  foreach tap [lindex $trunk_level_insts 0] {
+    set pins [clock_registers_below [[$tap getFirstOutput] getNet]]
+    if {[llength $pins] > 0} {
+      lappend tap_means [list $tap [lindex [arrival_spread $pins clk_core] 1] [lindex $pins 0]]
+    }
+  }
+  set means [lmap entry $tap_means {lindex $entry 1}]
+  set target [tcl::mathfunc::max {*}$means]
+  puts [format "clk_core taps, trim %d: register means %.3f to %.3f ns" $pass [tcl::mathfunc::min {*}$means] $target]
+  foreach entry $tap_means {
+    lassign $entry tap mean probe
+    if {$target - $mean > $delay_tolerance} {
+      set probe_target [expr {[clock_arrival $probe clk_core] + $target - $mean}]
+      delay_to $probe_target $probe clk_core trim_cells [list get_pins [$tap getName]/A] core_trim
+    }
+  }
+}
+report_clocks "planned clk_core tree, trimmed"
+
+# The builder also puts a buffer between each clock pin and its mux, which stands beside
+# the pin and needs none. It costs 0.2 ns of insertion delay, and the repair refuses to
+# take it out beside a held mux, so the mux input is moved back onto the pin's net here.
+unset_dont_touch [get_cells [dict values $root_muxes]]
+foreach clock $clocks {
+  set port_net [[$block findBTerm $clock] getNet]
+  foreach iterm [$port_net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {__clkbuf_[0-9]+$} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set buffered_net [[$inst findITerm X] getNet]
+    foreach sink [$buffered_net getITerms] {
+      if {[$sink getInst] ne $inst} {
+        $sink disconnect
+        $sink connect $port_net
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $buffered_net
+    puts "clock pin buffer of $clock taken out"
+  }
+}
+set_dont_touch [get_cells [dict values $root_muxes]]
+estimate_parasitics -placement
+report_clocks "as built"
+
+# Delay at the root of the clk_fe and clk_ro trees brings the mean of their registers to
+# the plan. Every sink of a tree gains the same, so one register stands for all while
+# the cells go in. The clk_core tree has no delay to spare.
+set register_latency 3.45
 set root_cells [dict create \
   sky130_fd_sc_hd__clkbuf_2 0.25 \
   sky130_fd_sc_hd__clkdlybuf4s25_2 0.55 \
   sky130_fd_sc_hd__clkdlybuf4s50_2 0.90]
-set delay_insts {}
 foreach {clock mux} $root_muxes {
+  if {$clock eq "clk_core"} {
+    continue
+  }
   lassign [arrival_spread [register_pins $clock] $clock] earliest mean latest
   set probe [lindex [register_pins $clock] 0]
   set offset [expr {$mean - [clock_arrival $probe $clock]}]

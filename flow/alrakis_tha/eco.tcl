@@ -133,14 +133,158 @@ report_check_types -max_slew -max_capacitance -violators
 
 
 remove_fillers
+set schedule [read_clock_schedule $::env(FLOW_DIR)/clock_schedule.csv]
+set clocks {clk_core clk_fe clk_ro}
+report_clocks "on the routed parasitics, before the trim"
+
+# The tree stage trims the clk_core taps on the placement estimate, which leaves some
+# taps later and others earlier than planned once routed. The taps are balanced again
+# here on sign-off's parasitics. First, a tap whose latest register lies after the
+# latest that any tap reaches without its trim cells loses trim cells, nearest first,
+# until it no longer does. Then a tap whose earliest register lies more than the skew
+# aim before the latest register, or before 3.3 ns, where the Specification places the
+# core registers, takes up to three delay cells at its input, each of the size that
+# brings that register nearest the aim. The near taps are not raised further, which
+# would only make the mean later.
+set skew_aim 0.5
+set register_floor 3.3
+set tap_tolerance 0.03
+set skew_cells {
+  sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2
+  sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s18_1
+  sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1
+}
+
+# trim cells in front of a tap, nearest first
+proc tap_trims {tap_inst} {
+  set trims {}
+  set input [$tap_inst findITerm A]
+  while {1} {
+    set driver [[$input getNet] getFirstDriverInst]
+    if {$driver eq "NULL" || ![string match core_*trim* [$driver getName]]} {
+      return $trims
+    }
+    lappend trims $driver
+    set input [$driver findITerm A]
+  }
+}
+
+# a buffer taken out of a clock net, its loads back on its input net
+proc remove_clock_buffer {inst} {
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm X] getNet]
+  set loads [lmap iterm [$output_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  foreach load $loads {
+    $load disconnect
+  }
+  unset_dont_touch [get_cells [$inst getName]]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+  foreach load $loads {
+    $load connect $input_net
+  }
+  lappend ::rerouted_nets [$input_net getName]
+}
+set rerouted_nets {}
+
+set core_taps {}
+set untrimmed_latest 0.0
+foreach tap [get_cells core_tree_0_*] {
+  set tap_inst [[ord::get_db_block] findInst [get_full_name $tap]]
+  set pins [clock_registers_below [[$tap_inst getFirstOutput] getNet]]
+  if {[llength $pins] == 0} {
+    continue
+  }
+  set trims [tap_trims $tap_inst]
+  lassign [arrival_spread $pins clk_core] tap_earliest tap_mean tap_latest
+  set trim_delay 0.0
+  if {[llength $trims] > 0} {
+    set trim_delay [expr {[clock_arrival [get_pins [get_full_name $tap]/A] clk_core] - \
+      [clock_arrival [get_pins [[lindex $trims end] getName]/A] clk_core]}]
+  }
+  set untrimmed_latest [expr {max($untrimmed_latest, $tap_latest - $trim_delay)}]
+  lappend core_taps [list $tap_inst $pins]
+}
+set removed_trims 0
+foreach entry $core_taps {
+  lassign $entry tap_inst pins
+  set probe [lindex [lsort -real -decreasing -index 1 [lmap pin $pins {list $pin [clock_arrival $pin clk_core]}]] 0 0]
+  foreach trim [tap_trims $tap_inst] {
+    if {[clock_arrival $probe clk_core] <= $untrimmed_latest + $tap_tolerance} {
+      break
+    }
+    remove_clock_buffer $trim
+    incr removed_trims
+  }
+}
+puts [format "eco: %d trim cells taken out of taps later than %.3f ns" $removed_trims $untrimmed_latest]
+
+
+# the nets that took the loads of a removed trim cell are routed again, and the
+# parasitics extracted anew for the rest of the trim
+if {$removed_trims > 0} {
+  global_route -start_incremental
+  foreach name [lsort -unique $rerouted_nets] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $report_dir/5_1_eco.drc.rpt \
+    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer [lindex [split $signal_layers -] 1]
+  signoff_parasitics $build_dir/5_1_eco
+}
+
 set before [instance_states]
 global_route -start_incremental
+
+lassign [arrival_spread [register_pins clk_core] clk_core] earliest mean latest
+set floor [expr {max($latest - $skew_aim, $register_floor)}]
+set skew_trims 0
+foreach tap [get_cells core_tree_0_*] {
+  set tap_inst [[ord::get_db_block] findInst [get_full_name $tap]]
+  set pins [clock_registers_below [[$tap_inst getFirstOutput] getNet]]
+  if {[llength $pins] == 0} {
+    continue
+  }
+  set tap_earliest [lindex [arrival_spread $pins clk_core] 0]
+  if {$tap_earliest >= $floor - $tap_tolerance} {
+    continue
+  }
+  set probe [lindex [lsort -real -index 1 [lmap pin $pins {list $pin [clock_arrival $pin clk_core]}]] 0 0]
+  # up to three cells, each of the size that leaves the register nearest the aim
+  set masters {}
+  for {set count 0} {$count < 3 && [clock_arrival $probe clk_core] < $floor - $tap_tolerance} {incr count} {
+    set cell [insert_buffer -buffer_cell [lindex $skew_cells 0] -load_pins [get_pins [get_full_name $tap]/A] \
+      -buffer_name core_skew_trim -net_name core_skew_trim]
+    set cell_inst [[ord::get_db_block] findInst [get_full_name $cell]]
+    [[$cell_inst findITerm X] getNet] setSigType CLOCK
+    set best [lindex $skew_cells 0]
+    set best_error [expr {abs([clock_arrival $probe clk_core] - $floor)}]
+    foreach master [lrange $skew_cells 1 end] {
+      replace_cell $cell $master
+      set trial [expr {abs([clock_arrival $probe clk_core] - $floor)}]
+      if {$trial < $best_error} {
+        set best $master
+        set best_error $trial
+      }
+    }
+    replace_cell $cell $best
+    set_dont_touch $cell
+    lappend masters $best
+  }
+  incr skew_trims
+  puts [format "eco: tap %s from %.3f ns to %.3f ns with %s" [get_full_name $tap] $tap_earliest \
+    [clock_arrival $probe clk_core] [join $masters {, }]]
+}
+puts [format "eco: %d clk_core taps trimmed to %.3f ns or later" $skew_trims $floor]
+report_clocks "with the taps trimmed"
 
 # Scheduled clock pins are trimmed on the routed parasitics, where the offsets drift by
 # up to 0.25 ns from the tree stage. The delay cell in front of each pin takes the size
 # whose arrival on these parasitics lies nearest the plan.
-set schedule [read_clock_schedule $::env(FLOW_DIR)/clock_schedule.csv]
-set clocks {clk_core clk_fe clk_ro}
 set trim_tolerance 0.03
 set trim_cells {
   sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
@@ -149,7 +293,8 @@ set trim_cells {
   sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s25_2
   sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s50_2
 }
-report_clocks "on the routed parasitics, before the trim"
+
+
 set trimmed_cells {}
 foreach clock $clocks {
   lassign [arrival_spread [register_pins $clock] $clock] earliest mean latest
@@ -197,27 +342,33 @@ proc larger_master {name} {
   }
   return ""
 }
-set upsized {}
-for {set round 0} {$round < 2} {incr round} {
-  with_output_to_variable slew_text {report_check_types -max_slew -violators}
-  foreach line [split $slew_text \n] {
-    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
-      continue
-    }
-    set net [get_nets -of_objects [get_pins $pin_name]]
-    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-    if {$driver eq ""} {
-      continue
-    }
-    set cell [get_cells -of_objects $driver]
-    set larger [larger_master [get_property $cell ref_name]]
-    if {$larger ne "" && [get_full_name $cell] ni $upsized} {
-      unset_dont_touch $cell
-      replace_cell $cell $larger
-      lappend upsized [get_full_name $cell]
+# the drivers of pins over the slew limit, each taken up a size once in a call; the
+# enable trees of the clock gates, whose nets repair leaves alone, are mended so too
+proc upsize_slew_drivers {} {
+  set upsized {}
+  for {set round 0} {$round < 2} {incr round} {
+    with_output_to_variable slew_text {report_check_types -max_slew -violators}
+    foreach line [split $slew_text \n] {
+      if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+        continue
+      }
+      set net [get_nets -of_objects [get_pins $pin_name]]
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {$driver eq ""} {
+        continue
+      }
+      set cell [get_cells -of_objects $driver]
+      set larger [larger_master [get_property $cell ref_name]]
+      if {$larger ne "" && [get_full_name $cell] ni $upsized} {
+        unset_dont_touch $cell
+        replace_cell $cell $larger
+        lappend upsized [get_full_name $cell]
+      }
     }
   }
+  return $upsized
 }
+set upsized [upsize_slew_drivers]
 puts "eco: [llength $upsized] drivers upsized for slew"
 
 detailed_placement
@@ -262,7 +413,10 @@ for {set round 1} {$round <= $signoff_rounds} {incr round} {
   global_route -start_incremental
   set mended_nets [mend_clock_slew $slow_clock_pins]
   if {$electrical > 0} {
-    repair_design
+    open_enable_trees
+    repair_design -slew_margin 2
+    hold_enable_trees
+    puts "eco: [llength [upsize_slew_drivers]] drivers upsized for slew"
   }
   if {$setup < $round_setup_margin} {
     repair_timing -setup -setup_margin $round_setup_margin

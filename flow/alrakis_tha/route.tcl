@@ -39,8 +39,12 @@ global_route -start_incremental
 
 # Repair passes over nets that case analysis holds constant, and in the functional mode
 # that is the whole scan enable tree and the test select, so the two are freed for it.
+# The enable trees of the clock-gate copies are opened to it too, since it only adds
+# buffers, and held again before the timing repair, which could split an enable.
 unset_case_analysis [get_ports {scan_en test_mode}]
+open_enable_trees
 repair_design
+hold_enable_trees
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # The repair moves setup and hold on the global routes, which are then mended at both

@@ -86,8 +86,8 @@ proc tree_level {items level} {
     }
   }
   set parent [tree_buffer $children $level]
-  # branches above the clusters
-  if {$level >= 2} {
+  # branches above the clusters, and above the leaves where the tree asks for it
+  if {$level >= $::tree_branch_level} {
     set net [[[[lindex $parent 2] getInst] findITerm X] getNet]
     lassign $parent px py
     foreach child $children {
@@ -147,8 +147,9 @@ proc tree_loads {net} {
 }
 
 # buffers by level from the leaves up; new cells and nets go to tree_insts and tree_nets
-proc build_buffer_tree {root_net prefix leaf_size buffers {repeat 0} {repeater ""}} {
+proc build_buffer_tree {root_net prefix leaf_size buffers {repeat 0} {repeater ""} {branch_level 2}} {
   set ::tree_prefix $prefix
+  set ::tree_branch_level $branch_level
   set ::tree_buffers $buffers
   set ::tree_repeat $repeat
   set ::tree_repeater $repeater

@@ -115,17 +115,26 @@ set trunk_prefix core_trunk
 set trunk_count 0
 set trunk_insts {}
 
-# Copies of each gate for groups of at most 16 registers within 120 um. The enable of a
-# gate and its copies is split off its logic by one buffer and spread by a buffer tree
-# whose nets repair leaves alone, so that every copy sees the same signal through
-# buffers only and the equivalence check pairs them. Since repair cannot mend those
-# nets, every branch of 400 um or more gets repeaters.
+# Copies of each gate for groups of at most 10 registers within 100 um: behind copies of
+# 12 to 16 registers, more than 0.045 pF, 1,078 register clock pins came over sign-off's
+# 150 ps at tt. The enable of a gate and its copies is split off its logic by one buffer
+# and spread by a buffer tree whose nets repair leaves alone, so that every copy sees
+# the same signal through buffers only and the equivalence check pairs them. Since
+# repair cannot mend those nets, every branch of 400 um or more gets repeaters. Each
+# copy takes the scan enable from the nearest leaf of the scan enable tree, so that no
+# leaf net gathers the copies of a gate across the die.
+set scan_enables {}
+foreach inst [$block getInsts] {
+  if {[string match scan_enable_buffer_0_* [$inst getName]]} {
+    lappend scan_enables [list {*}[$inst getLocation] [[$inst getFirstOutput] getNet]]
+  }
+}
 set gate_copy_count 0
 set enable_nets {}
 set enable_buffers {sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__buf_16}
 set copy_count 0
 foreach gate $core_gates {
-  set members [copy_clock_gate $gate 16 [dbu 120] sky130_fd_sc_hd__sdlclkp_4]
+  set members [copy_clock_gate $gate 10 [dbu 100] sky130_fd_sc_hd__sdlclkp_4 $scan_enables]
   incr copy_count [expr {[llength $members] - 1}]
   foreach member $members {
     lappend core_sinks [list {*}[iterm_location [$member findITerm CLK]] [$member findITerm CLK]]
@@ -145,9 +154,10 @@ foreach gate $core_gates {
 hold_enable_trees
 puts "clk_core: [llength $core_gates] clock gates with $copy_count copies"
 
-# free registers in groups like the gated ones
-set leaf_groups [sink_groups $free_registers 16 [dbu 120]]
-lappend core_sinks {*}[group_drivers $leaf_groups sky130_fd_sc_hd__clkbuf_4 core_leaf]
+# free registers in groups of at most 12 within 100 um, behind clkbuf_8: clkbuf_4 left
+# 568 register clock pins over 150 ps at tt
+set leaf_groups [sink_groups $free_registers 12 [dbu 100]]
+lappend core_sinks {*}[group_drivers $leaf_groups sky130_fd_sc_hd__clkbuf_8 core_leaf]
 puts "clk_core: [llength $free_registers] registers without a gate behind [llength $leaf_groups] leaf buffers"
 
 # Taps of at most 16 sinks within 400 um, and above them inverters for up to 16 taps

@@ -54,9 +54,13 @@ proc signoff_parasitics {prefix} {
   read_spef -corner ff ${prefix}_ff.spef
 }
 
-# pins over their slew or capacitance limit at ss
+# Pins over their slew or capacitance limit at ss. Sign-off judges the nets that the
+# functional mode holds constant too, the scan enable among them, so the case analysis
+# of the test ports is lifted for the count and for the repair.
 proc electrical_misses {} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
   with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
   llength [lsearch -all [split $text \n] {*VIOLATED*}]
 }
 
@@ -414,7 +418,9 @@ for {set round 1} {$round <= $signoff_rounds} {incr round} {
   set mended_nets [mend_clock_slew $slow_clock_pins]
   if {$electrical > 0} {
     open_enable_trees
+    unset_case_analysis [get_ports {scan_en test_mode}]
     repair_design -slew_margin 2
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
     hold_enable_trees
     puts "eco: [llength [upsize_slew_drivers]] drivers upsized for slew"
   }

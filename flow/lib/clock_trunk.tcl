@@ -213,9 +213,10 @@ proc group_drivers {groups master prefix} {
 }
 
 # Copies of a clock gate for compact groups of its registers. Every copy takes the gate's
-# own clock, enable and scan enable nets and stands at the centre of its group; the gate
-# keeps the first group. Returns the gate and its copies.
-proc copy_clock_gate {gate count span master} {
+# own clock and enable nets, and the scan enable from the nearest of the given drivers
+# (items of x, y and net), and stands at the centre of its group; the gate keeps the
+# first group. Returns the gate and its copies.
+proc copy_clock_gate {gate count span master scan_enables} {
   set block [ord::get_db_block]
   set members [list $gate]
   set loads [clock_loads [[$gate findITerm GCLK] getNet]]
@@ -235,8 +236,11 @@ proc copy_clock_gate {gate count span master} {
     $copy setLocation $x $y
     $copy setPlacementStatus PLACED
     # the scan enable tree is held from repair, and takes the copies all the same
+    set nearest [lindex [lsort -integer -index 0 [lmap item $scan_enables {
+      list [expr {abs([lindex $item 0] - $x) + abs([lindex $item 1] - $y)}] [lindex $item 2]
+    }]] 0 1]
     foreach pin {GATE SCE CLK} {
-      set net [[$gate findITerm $pin] getNet]
+      set net [expr {$pin eq "SCE" ? $nearest : [[$gate findITerm $pin] getNet]}]
       set held [$net isDoNotTouch]
       $net setDoNotTouch 0
       [$copy findITerm $pin] connect $net

@@ -10,7 +10,10 @@ sized with the growth by repair) was reviewed the same way, by a reviewer who
 had no part in it, and gave the cases F1 to F5. Copies of the core clock
 gates at the clock-tree stage were reviewed the same way and gave the cases C1
 to C6. The flow later took the copies out again, since their equivalence could
-not be proved after repair, and the cases lapsed with them. The fix is in the plan and the
+not be proved after repair. The planned ``clk_core`` tree of Release 1.1 copies
+the gates once more, as the leaves of the tree, and was reviewed the same way
+by two reviewers who had no part in it; it gave the cases K1 to K9, and the
+cases C1 to C6 apply again. The fix is in the plan and the
 Specification, and the last column names the testbench run (``+test=NAME``)
 or the flow run that covers it. No requirement was eased.
 
@@ -226,24 +229,28 @@ or the flow run that covers it. No requirement was eased.
        0.92 ns before its registers. The route stage ended at -2.29 ns on
        these ``GATE`` pins on one build.
      - high
-     - The route and ECO stages' setup repairs closed these paths. The
-       copies were later taken out.
-     - run record Clock-gate copies proved and routed
+     - The route and ECO stages' setup repairs closed these paths. In Release
+       1.1 each gate's copies take the enable through a buffer tree with
+       repeaters every 400 um, and the repairs close the paths again
+       (+0.013 ns at ss on sign-off's parasitics).
+     - run records Clock-gate copies proved and routed, Release 1.1 sign-off
    * - C2
      - Each copy adds one gate delay (0.51 ns for ``sdlclkp_4``, up to 0.72 ns
        for a resized ``sdlclkp_1``) after the leaf. The core registers came to
        3.79 to 4.63 ns routed, the skew to 0.85 ns and the bank ``clk1`` pins
        to 4.59 to 4.86 ns, against a window that ends at 4.2 ns.
      - high
-     - The copies were taken out. The insertion delay and the skew stay open
-       with their figures in the pending list.
-     - ``check-clock-tree``, run record Clock-gate copies proved and routed
+     - In Release 1.1 the copies are the leaves of the planned tree, so no
+       stage follows them: core registers 3.27 to 3.64 ns, skew 0.38 ns, bank
+       ``clk1`` pins 3.98 to 4.07 ns.
+     - ``check-clock-tree``, run record Release 1.1 sign-off
    * - C3
      - A leaf buffer drives up to 15 copies (0.424 pF) at 0.616 ns of slew,
        and one copy's clock pin sees 0.79 ns, over the 0.5 ns limit.
      - medium
-     - The copies were taken out.
-     - sign-off ``electrical``
+     - In Release 1.1 each tap, a ``clkbuf_16``, drives at most 16 leaf cells
+       within 400 um, and each copy at most 10 registers within 100 um.
+     - sign-off ``electrical`` and ``clocks`` (slew at tt)
    * - C4
      - CI ends the flow at the ECO stage, so the equivalence check there
        proved the placed netlist, which has no copies.
@@ -257,7 +264,9 @@ or the flow run that covers it. No requirement was eased.
        would take a die over the 5.25 mm\ :sup:`2` goal. 312 gates drive one
        register each.
      - low
-     - The copies were taken out.
+     - The outline is sized at placement, where the floorplan check holds
+       55%; the copies of Release 1.1 replace the builder's 1,659 tree
+       cells, and the routed fill is stated beside it (K6).
      - Specification, Floorplan; ``check-floorplan``
    * - C6
      - The run records, the pending list, the integration notes and the notes
@@ -267,3 +276,83 @@ or the flow run that covers it. No requirement was eased.
      - All four now give the proof, its later failure and the routed
        figures.
      - run record Clock-gate copies proved and routed
+   * - K1
+     - No step aims the ``clk_core`` tree at the window. The taps are trimmed
+       to the latest tap, and the ECO stage lifts only taps more than 0.5 ns
+       before the latest register, so an early tree whose latest register
+       comes at 3.1 ns leaves a tap at 2.65 ns.
+     - high
+     - The ECO stage lifts every tap whose earliest register lies before
+       3.3 ns, where the Specification places the core registers, or more
+       than 0.5 ns before the latest register, whichever is later.
+     - ``check-clock-tree`` (``clk_core/insertion``), run record Release 1.1
+       sign-off
+   * - K2
+     - The lower bound of the insertion delay counted one fan-out stage and a
+       plain inverter chain, leaving out the link buffers and the trunk node
+       that the planned tree has; recounted, 3.2 to 3.6 ns rather than
+       3.0 ns. Its routed rate per mm also disagreed with the routed growth
+       that the Balance part states.
+     - medium
+     - The bound counts the fan-out stages that 3,374 leaf cells need at 16
+       loads a stage, and takes every stage from the routed trace of the
+       latest register. The growth is stated against the placement estimate
+       of the same trunk.
+     - Clock schedule (Lower bound), run record Planned core clock tree
+   * - K3
+     - Read on late arrivals with the 5% derate, the ``clk1`` pins at plan
+       plus their tolerance come to 4.25 ns, over the window.
+     - medium
+     - The window, the skew and the offsets are judged on the mean of the
+       early and the late arrival, as the project's clock check has judged
+       them since the first tree; the Clock schedule says so.
+     - ``check-clock-tree``
+   * - K4
+     - A delay cell that lifts a wide tap past the latest register would
+       widen the skew past 0.6 ns.
+     - medium
+     - Each cell is sized to bring the tap's earliest register nearest the
+       floor, at most 0.5 ns before the latest register, and the skew is
+       measured after the ECO stage.
+     - ``check-clock-tree`` (``clk_core/skew``)
+   * - K5
+     - Near taps carry up to 1.4 ns of delay cells, balanced at ss only.
+       Delay cells and wire scale apart at ff, which moves hold at ff in both
+       modes.
+     - medium
+     - Hold is repaired and signed off at ff in both modes, and the scan
+       chains are restitched in leaf order after the tree. The hold cells
+       stay within their budget. The ``clk_core`` skew at ff is 0.167 ns
+       and at tt 0.245 ns (Clock schedule, Realized offsets).
+     - sign-off ``slack`` (hold at ff, func and shift), ``check-hold-buffers``,
+       the clock check run with the ff and tt libraries
+   * - K6
+     - The copies and trunk cells come after the outline is sized, so the
+       rows are fuller than 55% after the tree.
+     - low
+     - The 55% is held at placement, where the outline is sized; the routed
+       fill is stated beside it.
+     - ``check-floorplan``, README
+   * - K7
+     - The rule of inverters in pairs did not count the one inverter of each
+       trunk node.
+     - low
+     - Every path from the mux to a tap counts an even number of inverters,
+       the node's included: with one level above the taps, each link from
+       the root takes an odd number.
+     - sign-off ``clocks`` (tree), ``check-clock-tree``
+   * - K8
+     - Equivalence of 2,480 gate cells (3,010 in the release) against 217 gates of the RTL was not
+       planned.
+     - low
+     - The equivalence job accepts copies of a clock gate whose enables are
+       one signal through buffers alone; the tree-stage and ECO-stage
+       netlists were proved.
+     - ``make equivalence`` in CI
+   * - K9
+     - The memory clock pins hang on taps, one leaf level early, and the
+       plan did not say what drives them.
+     - low
+     - The tree stage puts a delay cell of the schedule at each memory clock
+       pin and the ECO stage sizes it on sign-off's parasitics.
+     - sign-off ``clocks`` (slew at tt), ``check-clock-tree`` (offsets)

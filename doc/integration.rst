@@ -82,18 +82,18 @@ its tree, placed beside the pin, which passes ``clk_scan`` instead while
      - 9.615 ns
      - north
      - 3.0 to 4.2 ns
-     - registers 4.81 to 5.24 ns, memory clock pins 4.87 to 5.57 ns, on
+     - registers 3.27 to 3.64 ns, memory clock pins 3.46 to 4.07 ns, on
        sign-off's parasitics
    * - ``clk_fe``
      - 12.5 ns
      - west
      - 3.0 to 4.2 ns
-     - registers 3.45 to 3.63 ns on sign-off's parasitics
+     - registers 3.45 to 3.67 ns on sign-off's parasitics
    * - ``clk_ro``
      - 12.5 ns
      - east
      - 3.0 to 4.2 ns
-     - registers 3.52 to 3.56 ns on sign-off's parasitics
+     - registers 3.57 to 3.61 ns on sign-off's parasitics
    * - ``clk_scan``
      - 40 ns
      - south
@@ -101,16 +101,17 @@ its tree, placed beside the pin, which passes ``clk_scan`` instead while
      - not measured
 
 The window is the one that the chip's top tree is built for, so that the block
-is balanced with its neighbours by the arrival at its clock pins. The
-``clk_core`` tree misses it by up to 1.37 ns, so until it is mended the chip
-must balance ``clk_core`` against the insertion delay that the views give
-(``min_clock_tree_path`` and ``max_clock_tree_path`` at the clock pin) rather
-than against the window.
+is balanced with its neighbours by the arrival at its clock pins. Every sink
+of the three trees lies inside it. The figures are insertion delays without
+the on-chip variation derates, the mean of the early and late arrival under
+the constraints' 5% derates; the late arrivals of the bank ``clk1`` pins reach
+4.27 ns. The views give each clock's insertion delay at their clock pins
+(``min_clock_tree_path`` and ``max_clock_tree_path``).
 
 The clock schedule has one offset inside the block: the ``clk1`` pins of the
 eight bank macros arrive 0.5 ns after the mean of the core registers. The
 Clock schedule document gives the offset, its sinks and the path that needs
-it. The offset is realised within 0.021 ns of plan on sign-off's parasitics,
+it. The offset is realised within 0.065 ns of plan on sign-off's parasitics,
 against a tolerance of 0.15 ns. The chip sees it only through the views.
 
 Port budgets

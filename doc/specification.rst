@@ -275,8 +275,11 @@ The clock schedule has one offset: the port-1 clock pins (``clk1``) of the
 eight bank macros arrive 0.5 ns after the mean of the core registers (3.9 ns)
 and must be realised within 0.15 ns. It gives the grant that time and takes it
 from the read half cycle. The small ``clk_fe`` and ``clk_ro`` trees get delay
-at their roots to reach the window. The Clock schedule document lists each
-offset, its sinks and the path that needs it.
+at their roots to reach the window. The ``clk_core`` tree is planned: each core
+clock gate is copied for compact groups of its registers, and a trunk of
+inverters runs from the root mux to taps over the copies. The Clock schedule
+document gives the tree, its lower bound, each offset, its sinks and the path
+that needs it.
 
 Test structures
 ---------------

@@ -156,3 +156,21 @@ holds the figures of the last whole sign-off run, written by its
      - 0
      - 0 router, 0 sign-off
      - 1.062 mm2
+   * - 16 planned core clock tree
+     - ``564b656``
+     - ECO stage, on sign-off's extraction
+     - +0.013 ns
+     - 0
+     - +0.041 ns
+     - 0
+     - 0 router
+     - 1.124 mm2
+   * - 17 release 1.1 sign-off
+     - ``476fb92``
+     - sign-off and ``--release``, SIGNOFF PASS
+     - +0.013 ns
+     - 0
+     - +0.041 ns
+     - 0
+     - 0 router, 0 sign-off
+     - 1.124 mm2

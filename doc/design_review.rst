@@ -1,19 +1,18 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it
-and were given only the requirements and the plan. Each fault below was shown
-with a concrete failing case. A second reading of the plan and the
-requirements later gave the cases S1 to S6. A later change of the floorplan
-(narrower gaps in the north row, query pins over the queue macros, the die
-sized with the growth by repair) was reviewed the same way, by a reviewer who
-had no part in it, and gave the cases F1 to F5. Copies of the core clock
-gates at the clock-tree stage were reviewed the same way and gave the cases C1
-to C6. The flow later took the copies out again, since their equivalence could
-not be proved after repair. The planned ``clk_core`` tree of Release 1.1 copies
-the gates once more, as the leaves of the tree, and was reviewed the same way
-by two reviewers who had no part in it; it gave the cases K1 to K9, and the
-cases C1 to C6 apply again. The fix is in the plan and the
+Before design work the plan had an independent review, which worked from the
+requirements and the plan alone. Each fault below was shown with a concrete
+failing case. A second reading of the plan and the requirements later gave the
+cases S1 to S6. A later change of the floorplan (narrower gaps in the north
+row, query pins over the queue macros, the die sized with the growth by
+repair) had an independent review of the same kind, which gave the cases F1
+to F5. Copies of the core clock gates at the clock-tree stage were reviewed the
+same way and gave the cases C1 to C6. The flow later took the copies out again,
+since their equivalence could not be proved after repair. The planned
+``clk_core`` tree of Release 1.1 copies the gates once more, as the leaves of
+the tree, and had two independent reviews of the same kind; they gave the
+cases K1 to K9, and the cases C1 to C6 apply again. The fix is in the plan and the
 Specification, and the last column names the testbench run (``+test=NAME``)
 or the flow run that covers it. No requirement was eased.
 

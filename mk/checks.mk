@@ -19,7 +19,7 @@ CI_EQUIVALENCE_TARGET ?= equivalence
 
 .PHONY: check-routed check-antennas check-cases-routed-drc ci signoff-checks signoff-sources signoff-early check-floorplan check-reset-states \
         check-reset-states-netlist check-clock-tree check-hold-buffers hold-classes check-scan-shift \
-        check-cases-placed check-cases-routed
+        check-cases-placed check-cases-routed power-split setup-paths
 
 # every step runs, and the first failures are named at the end
 CI_STEPS = signoff-sources $(CI_FLOW_TARGET) signoff-early $(CI_EQUIVALENCE_TARGET) \
@@ -116,3 +116,27 @@ check-cases-routed-drc: $(BUILD)/$(ROUTED_STAGE).odb
 	  $(PNR_RUN) scripts/check_routed.tcl > $(CHECKS)/cases/routed_no_parasitics.log 2>&1; then \
 	  echo "case routed_no_parasitics: the check passed on a bad input"; exit 1; fi
 	grep -m1 "FAIL parasitics" $(CHECKS)/cases/routed_no_parasitics.log
+
+# Power of the routed layout by part of the tree, from sign-off's power run of the whole
+# build (its activity, parasitics and table), and the setup paths at ss by endpoint
+# class. Figures for the Clock schedule; neither is a check.
+SIGNOFF_POWER = build/signoff/power
+POWER_SPLIT = build/power_split
+
+$(SIGNOFF_POWER)/power/instances.tsv: $(ROUTED_DEF) $(BUILD)/1_synth.v
+	signoff run $(SIGNOFF_CONFIG) --only power --out $(SIGNOFF_POWER)
+
+power-split: $(SIGNOFF_POWER)/power/instances.tsv
+	mkdir -p $(POWER_SPLIT)
+	DEF=$(ROUTED_DEF) SPEF=$(SIGNOFF_POWER)/parasitics/tt_025C_1v80.spef ACTIVITY=$(SIGNOFF_POWER)/activity/activity.tcl \
+	  INSTANCES=$< REPORT=$(POWER_SPLIT)/power.txt SINKS=$(POWER_SPLIT)/sinks.txt \
+	  MACRO_LIBS="$(SIGNOFF_POWER)/power/macro0.lib $(SIGNOFF_POWER)/power/macro1.lib" MACRO_LEFS="$(MACRO_LEFS)" \
+	  $(LAYOUT_SHELL) scripts/power_split.tcl
+	python3 scripts/clock_floor.py $(POWER_SPLIT)/sinks.txt 0.000153 104 >> $(POWER_SPLIT)/power.txt
+	cat $(POWER_SPLIT)/power.txt
+
+setup-paths: $(SLOW_SPEF)
+	mkdir -p $(POWER_SPLIT)
+	DEF=$(ROUTED_DEF) SPEF=$(SLOW_SPEF) REPORT=$(POWER_SPLIT)/setup_paths.txt MACRO_LIBS="$(MACRO_LIBS)" MACRO_LEFS="$(MACRO_LEFS)" \
+	  $(LAYOUT_SHELL) scripts/setup_paths.tcl
+	cat $(POWER_SPLIT)/setup_paths.txt

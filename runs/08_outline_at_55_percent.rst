@@ -82,5 +82,6 @@ dropped, since the taps in the gap rows stand under it and legalisation fails.
      - 0
 
 The floorplan check now holds utilization at placement to 55% within one
-point, and the north row's gaps to at least 48 um. A reviewer who had no
-part in the change reviewed it (cases F1 to F5 of the Design review).
+point, and the north row's gaps to at least 48 um. The change had an
+independent review from the requirements and the plan alone (cases F1 to F5
+of the Design review).

@@ -418,13 +418,21 @@ for {set round 1} {$round <= $signoff_rounds} {incr round} {
   set before [instance_states]
   global_route -start_incremental
   set mended_nets [mend_clock_slew $slow_clock_pins]
+  # A few slew misses are mended by upsizing their drivers first. Design repair adds
+  # buffers, whose new nets the incremental route may take the long way: in one build
+  # a buffer 150 um from its load drove 0.38 pF, and setup fell from +0.08 to -1.16 ns.
   if {$electrical > 0} {
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    set upsized [upsize_slew_drivers]
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    puts "eco: [llength $upsized] drivers upsized for slew"
+  }
+  if {$electrical > 0 && [electrical_misses] > 0} {
     open_enable_trees
     unset_case_analysis [get_ports {scan_en test_mode}]
     repair_design -slew_margin 2
     set_case_analysis 0 [get_ports {scan_en test_mode}]
     hold_enable_trees
-    puts "eco: [llength [upsize_slew_drivers]] drivers upsized for slew"
   }
   if {$setup < $round_setup_target} {
     repair_timing -setup -setup_margin $round_setup_margin

@@ -12,7 +12,9 @@ same way and gave the cases C1 to C6. The flow later took the copies out again,
 since their equivalence could not be proved after repair. The planned
 ``clk_core`` tree of Release 1.1 copies the gates once more, as the leaves of
 the tree, and had two independent reviews of the same kind; they gave the
-cases K1 to K9, and the cases C1 to C6 apply again. The fix is in the plan and the
+cases K1 to K9, and the cases C1 to C6 apply again. The clock tree of the
+recovery attempts (run record Clock power recovery) had one independent
+review of the same kind, which gave the cases P1 to P4. The fix is in the plan and the
 Specification, and the last column names the testbench run (``+test=NAME``)
 or the flow run that covers it. No requirement was eased.
 
@@ -355,3 +357,36 @@ or the flow run that covers it. No requirement was eased.
      - The tree stage puts a delay cell of the schedule at each memory clock
        pin and the ECO stage sizes it on sign-off's parasitics.
      - sign-off ``clocks`` (slew at tt), ``check-clock-tree`` (offsets)
+   * - P1
+     - A copy over leaf buffers sees its clock 0.35 ns earlier against its
+       registers than a copy that drives them, so the worst enable path of
+       Release 1.1 (+0.013 ns) would fall to about -0.34 ns where a lookup
+       gate's copies take leaves.
+     - high
+     - None in the flow: the leaf tree of run record Clock power recovery
+       is not taken. Its routed build met +0.08 ns before the ECO's slew
+       repair, with the shorter enable trees.
+     - run record Clock power recovery; ``check-routed`` in CI
+   * - P2
+     - On the late arrival alone the bank ``clk1`` pins reach 4.27 ns, past
+       the window's 4.2 ns.
+     - medium
+     - None: the window is judged on the mean of the early and late
+       arrival, as sign-off's clock check does; listed as open (K3).
+     - ``check-clock-tree``
+   * - P3
+     - The project's clock check leaves the clock-gate cells out of the
+       window; a copy's clock pin lies about 0.4 ns before its registers,
+       2.88 ns for the earliest register of Release 1.1.
+     - medium
+     - None yet: the window is read as the registers' and the memories'
+       clock pins; listed as open.
+     - ``check-clock-tree`` (registers and memories only)
+   * - P4
+     - The power figure adds the specification's 5 mW a memory to the
+       memories' own Liberty power, 60 mW in all, so the total may count
+       memory power twice.
+     - medium
+     - None: the locked limits set this figure for sign-off's power check,
+       and the release aim of 250 mW is measured on it.
+     - sign-off ``power``

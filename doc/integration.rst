@@ -355,10 +355,10 @@ more drop inside the block than measured.
 
 The static IR-drop limit is 3% of 1.80 V (54 mV) on each rail, and the drops
 of the chip grid and of the block add. The block's static drop was measured at
-6.96 mV (0.39%) on VGND and 6.28 mV (0.35%) on VPWR at the typical corner, with
-235.0 mW in the block and 5 mW in each memory. This level takes 0.39 points of
-the 3%, which leaves 2.61% (47.0 mV) to the chip's grid up to the block's edge
-pins. The 5 mW for each
+7.40 mV (0.41%) on VGND and 7.54 mV (0.42%) on VPWR at the typical corner, with
+272.8 mW in the block and 5 mW in each memory, on the Release 1.1 layout. This
+level takes 0.42 points of the 3%, which leaves 2.58% (46.5 mV) to the chip's
+grid up to the block's edge pins. The 5 mW for each
 memory is the specification's figure, not a measurement.
 
 Memories

@@ -174,3 +174,12 @@ holds the figures of the last whole sign-off run, written by its
      - 0
      - 0 router, 0 sign-off
      - 1.124 mm2
+   * - 18 clock power recovery
+     - ``cad4cff``
+     - ECO stage, on sign-off's extraction; not taken
+     - -1.16 ns after the ECO's slew repair (+0.08 ns before it)
+     - not read
+     - +0.04 ns
+     - 0
+     - not run
+     - not measured

@@ -98,7 +98,7 @@ foreach item [clock_loads $core_net] {
   if {[string match *dlclkp* [$master getName]]} {
     lappend core_gates [[lindex $item 2] getInst]
   } elseif {[$master isBlock]} {
-    lappend core_sinks $item
+    lappend core_sinks [list {*}$item memory]
   } else {
     lappend free_registers $item
   }
@@ -115,14 +115,45 @@ set trunk_prefix core_trunk
 set trunk_count 0
 set trunk_insts {}
 
-# Copies of each gate for groups of at most 10 registers within 100 um: behind copies of
-# 12 to 16 registers, more than 0.045 pF, 1,078 register clock pins came over sign-off's
-# 150 ps at tt. The enable of a gate and its copies is split off its logic by one buffer
-# and spread by a buffer tree whose nets repair leaves alone, so that every copy sees
-# the same signal through buffers only and the equivalence check pairs them. Since
-# repair cannot mend those nets, every branch of 400 um or more gets repeaters. Each
-# copy takes the scan enable from the nearest leaf of the scan enable tree, so that no
-# leaf net gathers the copies of a gate across the die.
+# Each gate is copied for groups of its registers. Near the root a copy drives clkbuf_8
+# leaf buffers, which drive the registers, so that a copy and its leaves act as one
+# larger gate: the leaves switch only while the gate is enabled, where a copy's clock
+# pin and the tap's wire to it switch every cycle. Release 1.1 put a copy at every
+# group of up to 10 registers within 100 um, 2,793 copies of 4.3 registers on average,
+# and its gate cells and their share of the taps took 30 mW. The leaf stage costs about
+# 0.35 ns on the routed layout, which the farthest registers cannot spare: with leaves
+# everywhere the routed core registers came to 3.57 to 4.20 ns, mean 3.86, and the bank
+# clk1 pins past the window. Registers farther than 2.4 mm (Manhattan) from the clock
+# pin therefore hang on copies straight, as in Release 1.1; the farthest lie 3.47 mm
+# away, and nearer than 2.4 mm a leaf's 0.35 ns still leaves them earlier than those.
+# Each leaf and each straight copy takes registers up to what it drives at sign-off's
+# 150 ps clock-pin slew at tt. On the routed nets of Release 1.1 a register clock pin
+# was 0.0019 pF and wire 0.153 fF per um of the pins' spanning tree, 0.175 at the 90th
+# percentile; the largest copy load, 0.040 pF, came out at 130 ps. A group's tree
+# leaves out its driver's own pin, so the limits keep 0.007 pF for it. Copies over
+# leaves drive only leaf inputs, and take up to 0.05 pF.
+# The enable of a gate and its copies is split off its logic by one buffer and spread by
+# a buffer tree whose nets repair leaves alone, so that every copy sees the same signal
+# through buffers only and the equivalence check pairs them. Since repair cannot mend
+# those nets, every branch of 600 um or more gets repeaters. At 800 um one branch that
+# the router took 1.4 mm round a queue memory came to 0.57 ns of slew at ss behind
+# buf_16, which no upsizing mends. Each copy takes the scan
+# enable from the nearest leaf of the scan enable tree, so that no leaf net gathers the
+# copies of a gate across the die.
+set wire_per_um 0.000175
+set leaf_load 0.045
+
+# Each copy, leaf and tap is sized to its load, a smaller cell where its delay at ss
+# stays within that of the larger at the full load, so that lightly loaded groups come
+# no earlier than full ones and switch less. Smaller cells still were tried: their slow
+# edges slowed the next stage, and the spread under a tap grew.
+set leaf_sizes {sky130_fd_sc_hd__clkbuf_4 0.02 sky130_fd_sc_hd__clkbuf_8}
+set tap_sizes {sky130_fd_sc_hd__clkbuf_8 0.05 sky130_fd_sc_hd__clkbuf_16}
+set copy_settings [dict create \
+  root_x $mux_x root_y $mux_y leaf_reach [dbu 2400] \
+  leaf_load $leaf_load leaf_sizes $leaf_sizes \
+  copy_load 0.05 copy_sizes {sky130_fd_sc_hd__sdlclkp_2 0.02 sky130_fd_sc_hd__sdlclkp_4} \
+  direct_load 0.033 direct_sizes {sky130_fd_sc_hd__sdlclkp_2 0.02 sky130_fd_sc_hd__sdlclkp_4}]
 set scan_enables {}
 foreach inst [$block getInsts] {
   if {[string match scan_enable_buffer_0_* [$inst getName]]} {
@@ -131,40 +162,68 @@ foreach inst [$block getInsts] {
 }
 set gate_copy_count 0
 set enable_nets {}
-set enable_buffers {sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__buf_16}
+set enable_buffers [lrepeat 4 sky130_fd_sc_hd__buf_16]
 set copy_count 0
 foreach gate $core_gates {
-  set members [copy_clock_gate $gate 10 [dbu 100] sky130_fd_sc_hd__sdlclkp_4 $scan_enables]
-  incr copy_count [expr {[llength $members] - 1}]
-  foreach member $members {
-    lappend core_sinks [list {*}[iterm_location [$member findITerm CLK]] [$member findITerm CLK]]
+  set members {}
+  foreach entry [copy_clock_gate $gate $copy_settings $scan_enables] {
+    lassign $entry member kind
+    lappend members $member
+    lappend core_sinks [list {*}[iterm_location [$member findITerm CLK]] [$member findITerm CLK] $kind]
   }
+  incr copy_count [expr {[llength $members] - 1}]
   if {[llength $members] == 1} {
     continue
   }
   set pins [lmap member $members {get_pins [$member getName]/GATE}]
   lassign [group_centre [lmap member $members {iterm_location [$member findITerm GATE]}]] ex ey
-  set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $pins -location [list [microns $ex] [microns $ey]] \
+  set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_16 -load_pins $pins -location [list [microns $ex] [microns $ey]] \
     -buffer_name gate_enable -net_name gate_enable]
   set enable_net [[[$block findInst [get_full_name $buffer]] getFirstOutput] getNet]
   lappend enable_nets [$enable_net getName]
-  build_buffer_tree $enable_net gate_enable_[llength $enable_nets] 4 $enable_buffers [dbu 400] sky130_fd_sc_hd__buf_8 1
+  set prefix gate_enable_[llength $enable_nets]
+  build_buffer_tree $enable_net $prefix 8 $enable_buffers [dbu 600] sky130_fd_sc_hd__buf_16 1
+  # The split buffer and the tree's top buffer both stand at the centre of the copies,
+  # and the second is a stage of delay on the enable for nothing: the split buffer
+  # takes its loads.
+  set top [lindex [lmap iterm [$enable_net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}] 0]
+  if {[llength [$enable_net getITerms]] == 2 && [string match ${prefix}_buffer_* [$top getName]]} {
+    set top_net [[$top getFirstOutput] getNet]
+    foreach iterm [$top_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $enable_net
+      }
+    }
+    set tree_nets [lsearch -all -inline -not -exact -index 1 $tree_nets [$top_net getName]]
+    odb::dbInst_destroy $top
+    odb::dbNet_destroy $top_net
+  }
   lappend enable_nets {*}[lmap entry $tree_nets {lindex $entry 1}]
 }
 hold_enable_trees
 puts "clk_core: [llength $core_gates] clock gates with $copy_count copies"
 
-# free registers in groups of at most 12 within 100 um, behind clkbuf_8: clkbuf_4 left
-# 568 register clock pins over 150 ps at tt
-set leaf_groups [sink_groups $free_registers 12 [dbu 100]]
-lappend core_sinks {*}[group_drivers $leaf_groups sky130_fd_sc_hd__clkbuf_8 core_leaf]
+# Free registers behind leaf buffers, one stage below a tap like the straight copies.
+# Taps take sinks of one depth only, so that a tap's trim balances each depth apart.
+# The memory clock pins have taps of their own, which are not trimmed: each pin's own
+# delay cells bring it to the mean and its offset. On a tap with registers the bank
+# clk1 pin of one build came 0.11 ns after its plan, and 0.02 ns past the window, with
+# the smallest delay cell.
+set leaf_groups [load_groups $free_registers $leaf_load $wire_per_um]
+lappend core_sinks {*}[group_drivers $leaf_groups $leaf_sizes core_leaf]
 puts "clk_core: [llength $free_registers] registers without a gate behind [llength $leaf_groups] leaf buffers"
 
-# Taps of at most 16 sinks within 400 um, and above them inverters for up to 16 taps
-# within 1 mm, until at most 60 remain for the root. The levels above the taps invert,
-# and the links from the root take one inverter more where their count is odd.
+# Taps within 0.1 pF of load, and above them inverters for up to 16 taps within 1 mm,
+# until at most 60 remain for the root. Each level above the taps stands at the corner
+# of its group facing the root, so that the way from the root runs outward. The levels
+# above the taps invert, and the links from the root take one inverter more where their
+# count is odd. Below a tap, a copy and its leaves take from 0.68 ns on light loads to
+# 1.19 ns behind taps of 16 heavy copies, and the slowest taps set the latest register;
+# the loads bound the tap's, copy's and leaf's delay.
+set tap_load 0.1
 set top_items [trunk_levels $core_sinks {16 16 60} [list [dbu 400] [dbu 1000] [dbu 100000]] \
-  [list $trunk_buffer $trunk_inverter] core_tree]
+  [list $tap_sizes $trunk_inverter] core_tree $tap_load]
 set levels_above [expr {[llength $trunk_level_insts] - 1}]
 
 # root buffers beside the mux, each driving at most 11 links, so that none carries the
@@ -184,32 +243,85 @@ puts "clk_core: [llength $root_groups] root buffers, [llength $trunk_insts] tree
 detailed_placement
 set_propagated_clock [all_clocks]
 
-# Each tap is trimmed to the latest mean of the registers behind it. On sign-off's
-# parasitics the taps of one build, trimmed equal here, came later by 0.044 ns and by
-# 0.088 ns for each mm from the mux to the tap, since the placement estimate gives long
-# clock nets two thirds of the capacitance that their routes have. The ECO stage
-# therefore balances the taps again on sign-off's parasitics.
+# Each tap is trimmed to the latest mean of the registers behind it. The delay is put as
+# high in the tree as it serves: a node whose taps are all early by more than the
+# tolerance takes, once for all of them, the least that they lack, from the top level
+# down, and the taps then take the rest. On sign-off's parasitics the taps of one build,
+# trimmed equal here, came later by 0.044 ns and by 0.088 ns for each mm from the mux to
+# the tap, since the placement estimate gives long clock nets two thirds of the
+# capacitance that their routes have. The ECO stage therefore balances the taps again on
+# sign-off's parasitics.
 estimate_parasitics -placement
 set trim_cells [dict create \
   sky130_fd_sc_hd__clkbuf_2 0.25 \
   sky130_fd_sc_hd__clkdlybuf4s25_2 0.55 \
   sky130_fd_sc_hd__clkdlybuf4s50_2 0.90]
-foreach pass {1 2} {
-  set tap_means {}
-  foreach tap [lindex $trunk_level_insts 0] {
+
+proc tap_means {} {
+  set means [dict create]
+  foreach tap [lindex $::trunk_level_insts 0] {
     set pins [clock_registers_below [[$tap getFirstOutput] getNet]]
     if {[llength $pins] > 0} {
-      lappend tap_means [list $tap [lindex [arrival_spread $pins clk_core] 1] [lindex $pins 0]]
+      dict set means [$tap getName] [list [lindex [arrival_spread $pins clk_core] 1] [lindex $pins 0]]
     }
   }
-  set means [lmap entry $tap_means {lindex $entry 1}]
-  set target [tcl::mathfunc::max {*}$means]
-  puts [format "clk_core taps, trim %d: register means %.3f to %.3f ns" $pass [tcl::mathfunc::min {*}$means] $target]
-  foreach entry $tap_means {
-    lassign $entry tap mean probe
+  return $means
+}
+
+# taps below a cell of the tree, through its links, trims and lower levels
+proc taps_below {inst} {
+  set taps {}
+  foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set child [$iterm getInst]
+    if {[string match core_tree_0_* [$child getName]]} {
+      lappend taps [$child getName]
+    } elseif {[string match core_* [$child getName]]} {
+      lappend taps {*}[taps_below $child]
+    }
+  }
+  return $taps
+}
+
+for {set level [expr {[llength $trunk_level_insts] - 1}]} {$level >= 1} {incr level -1} {
+  set means [tap_means]
+  set target [tcl::mathfunc::max {*}[lmap {name entry} $means {lindex $entry 0}]]
+  set node_trims 0
+  foreach node [lindex $trunk_level_insts $level] {
+    set lack ""
+    set probe ""
+    foreach tap [taps_below $node] {
+      if {![dict exists $means $tap]} {
+        continue
+      }
+      lassign [dict get $means $tap] mean pin
+      if {$lack eq "" || $target - $mean < $lack} {
+        set lack [expr {$target - $mean}]
+        set probe $pin
+      }
+    }
+    if {$lack ne "" && $lack > $delay_tolerance} {
+      set before [llength $delay_insts]
+      delay_to [expr {[clock_arrival $probe clk_core] + $lack}] $probe clk_core trim_cells \
+        [list get_pins [$node getName]/A] core_node_trim
+      incr node_trims [expr {[llength $delay_insts] - $before}]
+    }
+  }
+  puts [format "clk_core level %d: %d trim cells, taps' latest mean %.3f ns" $level $node_trims $target]
+}
+
+foreach pass {1 2} {
+  set means [tap_means]
+  set values [lmap {name entry} $means {lindex $entry 0}]
+  set target [tcl::mathfunc::max {*}$values]
+  puts [format "clk_core taps, trim %d: register means %.3f to %.3f ns" $pass [tcl::mathfunc::min {*}$values] $target]
+  dict for {tap entry} $means {
+    lassign $entry mean probe
     if {$target - $mean > $delay_tolerance} {
       set probe_target [expr {[clock_arrival $probe clk_core] + $target - $mean}]
-      delay_to $probe_target $probe clk_core trim_cells [list get_pins [$tap getName]/A] core_trim
+      delay_to $probe_target $probe clk_core trim_cells [list get_pins $tap/A] core_trim
     }
   }
 }

@@ -397,9 +397,11 @@ detailed_route -output_drc $report_dir/5_1_eco.drc.rpt \
 set eco_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 source $::env(ROUTED_REPAIR_HOOK)
 
-# rounds on sign-off's parasitics, each routed incrementally
+# Rounds on sign-off's parasitics, each routed incrementally. Setup is repaired until it
+# keeps 0.05 ns at ss, the release's aim, with some to spare.
 set signoff_rounds 3
-set round_setup_margin 0.03
+set round_setup_target 0.06
+set round_setup_margin 0.08
 set round_hold_margin 0.02
 set round_slew_aim 0.49
 for {set round 1} {$round <= $signoff_rounds} {incr round} {
@@ -410,21 +412,29 @@ for {set round 1} {$round <= $signoff_rounds} {incr round} {
   set electrical [electrical_misses]
   puts [format "eco: round %d on sign-off's parasitics: setup %.3f ns, hold %.3f ns, %d clock nets over %.2f ns of slew, %d slew and capacitance misses" \
     $round $setup $hold [llength $slow_clock_pins] $round_slew_aim $electrical]
-  if {$setup >= 0 && $hold >= 0 && [llength $slow_clock_pins] == 0 && $electrical == 0} {
+  if {$setup >= $round_setup_target && $hold >= 0 && [llength $slow_clock_pins] == 0 && $electrical == 0} {
     break
   }
   set before [instance_states]
   global_route -start_incremental
   set mended_nets [mend_clock_slew $slow_clock_pins]
+  # A few slew misses are mended by upsizing their drivers first. Design repair adds
+  # buffers, whose new nets the incremental route may take the long way: in one build
+  # a buffer 150 um from its load drove 0.38 pF, and setup fell from +0.08 to -1.16 ns.
   if {$electrical > 0} {
-    open_enable_trees
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    set upsized [upsize_slew_drivers]
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    puts "eco: [llength $upsized] drivers upsized for slew"
+  }
+  # The enable trees stay held here: in that build the buffers went on an enable branch,
+  # which the route stage had taken round a memory, and their new nets followed it.
+  if {$electrical > 0 && [electrical_misses] > 0} {
     unset_case_analysis [get_ports {scan_en test_mode}]
     repair_design -slew_margin 2
     set_case_analysis 0 [get_ports {scan_en test_mode}]
-    hold_enable_trees
-    puts "eco: [llength [upsize_slew_drivers]] drivers upsized for slew"
   }
-  if {$setup < $round_setup_margin} {
+  if {$setup < $round_setup_target} {
     repair_timing -setup -setup_margin $round_setup_margin
   }
   if {$hold < $round_hold_margin} {

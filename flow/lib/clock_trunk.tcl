@@ -196,11 +196,113 @@ proc sink_groups {items count span} {
   return $groups
 }
 
+# input capacitance of a pin in pF, by its master's Liberty view
+proc pin_capacitance {iterm} {
+  set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+  if {![info exists ::pin_caps($key)]} {
+    set ::pin_caps($key) [get_property [lindex [get_lib_pins */$key] 0] capacitance]
+  }
+  return $::pin_caps($key)
+}
+
+proc union_root {parents index} {
+  while {[lindex $parents $index] != $index} {
+    set index [lindex $parents $index]
+  }
+  return $index
+}
+
+# Groups whose load, pins and wire, stays within a limit in pF. The wire of a group is
+# its spanning tree times the capacitance per um. The items are first cut at the median
+# into chunks of at most 48 within 600 um; in each chunk the closest pairs are joined
+# first, as for a spanning tree, wherever the joined group still fits.
+proc load_groups {items limit wire_per_um} {
+  set groups {}
+  foreach chunk [sink_groups $items 48 [dbu 600]] {
+    set count [llength $chunk]
+    set edges {}
+    for {set i 0} {$i < $count} {incr i} {
+      lassign [lindex $chunk $i] xi yi
+      for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+        lassign [lindex $chunk $j] xj yj
+        lappend edges [list [expr {abs($xi - $xj) + abs($yi - $yj)}] $i $j]
+      }
+    }
+    set parents {}
+    set loads {}
+    for {set i 0} {$i < $count} {incr i} {
+      lappend parents $i
+      lappend loads [pin_capacitance [lindex $chunk $i 2]]
+    }
+    foreach edge [lsort -integer -index 0 $edges] {
+      lassign $edge length i j
+      set a [union_root $parents $i]
+      set b [union_root $parents $j]
+      if {$a == $b} {
+        continue
+      }
+      set joined [expr {[lindex $loads $a] + [lindex $loads $b] + $wire_per_um * [microns $length]}]
+      if {$joined <= $limit} {
+        lset parents $b $a
+        lset loads $a $joined
+      }
+    }
+    set members [dict create]
+    for {set i 0} {$i < $count} {incr i} {
+      dict lappend members [union_root $parents $i] [lindex $chunk $i]
+    }
+    lappend groups {*}[dict values $members]
+  }
+  return $groups
+}
+
+# Load of a group in pF: its pins and its spanning tree of wire.
+proc group_load {group} {
+  set load 0.0
+  foreach item $group {
+    set load [expr {$load + [pin_capacitance [lindex $item 2]]}]
+  }
+  set count [llength $group]
+  set reached [lrepeat $count 0]
+  set distance [lrepeat $count Inf]
+  lset distance 0 0
+  set length 0
+  for {set step 0} {$step < $count} {incr step} {
+    set best -1
+    for {set i 0} {$i < $count} {incr i} {
+      if {![lindex $reached $i] && ($best < 0 || [lindex $distance $i] < [lindex $distance $best])} {
+        set best $i
+      }
+    }
+    lset reached $best 1
+    set length [expr {$length + [lindex $distance $best]}]
+    lassign [lindex $group $best] bx by
+    for {set i 0} {$i < $count} {incr i} {
+      lassign [lindex $group $i] x y
+      set span [expr {abs($x - $bx) + abs($y - $by)}]
+      if {![lindex $reached $i] && $span < [lindex $distance $i]} {
+        lset distance $i $span
+      }
+    }
+  }
+  expr {$load + $::wire_per_um * [microns $length]}
+}
+
+# The smallest master whose load limit takes the load. Sizes are pairs of master and
+# limit in pF, and the last master stands alone and takes any load.
+proc sized_master {sizes load} {
+  foreach {master limit} $sizes {
+    if {$limit eq "" || $load <= $limit} {
+      return $master
+    }
+  }
+}
+
 # a driver at the centre of each group; returns items for the level above
 proc group_drivers {groups master prefix} {
   set items {}
   foreach group $groups {
-    set driver [trunk_cell ${prefix}_[incr ::trunk_count] $master {*}[group_centre $group]]
+    set driver [trunk_cell ${prefix}_[incr ::trunk_count] [sized_master $master [group_load $group]] {*}[group_centre $group]]
     set net [[$driver getFirstOutput] getNet]
     foreach item $group {
       [lindex $item 2] disconnect
@@ -212,64 +314,106 @@ proc group_drivers {groups master prefix} {
   return $items
 }
 
-# Copies of a clock gate for compact groups of its registers. Every copy takes the gate's
-# own clock and enable nets, and the scan enable from the nearest of the given drivers
-# (items of x, y and net), and stands at the centre of its group; the gate keeps the
-# first group. Returns the gate and its copies.
-proc copy_clock_gate {gate count span master scan_enables} {
+# Copies of a clock gate. Registers within the leaf reach of the root go behind leaf
+# buffers, grouped within the leaf load, and the leaves behind copies within the copy
+# load; farther registers hang on copies straight, within the direct load. Every copy
+# takes the gate's own clock and enable nets, and the scan enable from the nearest of
+# the given drivers (items of x, y and net), and stands at the centre of its group; the
+# gate keeps the first group. Returns the gate and its copies, each with the kind of
+# its loads: "two" for leaves, empty for registers.
+proc copy_clock_gate {gate settings scan_enables} {
+  dict with settings {}
   set block [ord::get_db_block]
-  set members [list $gate]
-  set loads [clock_loads [[$gate findITerm GCLK] getNet]]
+  set gate_net [[$gate findITerm GCLK] getNet]
+  set loads [clock_loads $gate_net]
   if {[llength $loads] == 0} {
-    return $members
+    return [list [list $gate ""]]
   }
-  set copies 0
-  foreach group [sink_groups $loads $count $span] {
+  foreach item $loads {
+    [lindex $item 2] disconnect
+  }
+  set near {}
+  set far {}
+  foreach group [load_groups $loads $leaf_load $::wire_per_um] {
+    lassign [group_centre $group] gx gy
+    if {abs($gx - $root_x) + abs($gy - $root_y) <= $leaf_reach} {
+      lappend near $group
+    } else {
+      lappend far {*}$group
+    }
+  }
+  set copy_groups {}
+  if {[llength $near] > 0} {
+    set leaves [group_drivers $near $leaf_sizes core_gate_leaf]
+    foreach group [load_groups $leaves $copy_load $::wire_per_um] {
+      lappend copy_groups [list two $copy_sizes $group]
+    }
+  }
+  if {[llength $far] > 0} {
+    foreach group [load_groups $far $direct_load $::wire_per_um] {
+      lappend copy_groups [list "" $direct_sizes $group]
+    }
+  }
+  set members {}
+  foreach entry $copy_groups {
+    lassign $entry kind sizes group
     lassign [free_point {*}[group_centre $group]] x y
-    if {$copies == 0} {
-      $gate swapMaster [[ord::get_db] findMaster $master]
+    set master [[ord::get_db] findMaster [sized_master $sizes [group_load $group]]]
+    if {[llength $members] == 0} {
+      $gate swapMaster $master
       $gate setLocation $x $y
-      incr copies
-      continue
+      set member $gate
+      set net $gate_net
+    } else {
+      set member [odb::dbInst_create $block $master "[$gate getName]_copy[llength $members]"]
+      $member setLocation $x $y
+      $member setPlacementStatus PLACED
+      # the scan enable tree is held from repair, and takes the copies all the same
+      set nearest [lindex [lsort -integer -index 0 [lmap item $scan_enables {
+        list [expr {abs([lindex $item 0] - $x) + abs([lindex $item 1] - $y)}] [lindex $item 2]
+      }]] 0 1]
+      foreach pin {GATE SCE CLK} {
+        set pin_net [expr {$pin eq "SCE" ? $nearest : [[$gate findITerm $pin] getNet]}]
+        set held [$pin_net isDoNotTouch]
+        $pin_net setDoNotTouch 0
+        [$member findITerm $pin] connect $pin_net
+        $pin_net setDoNotTouch $held
+      }
+      set net [odb::dbNet_create $block clock_gate_copy_[incr ::gate_copy_count]]
+      $net setSigType CLOCK
+      [$member findITerm GCLK] connect $net
     }
-    set copy [odb::dbInst_create $block [[ord::get_db] findMaster $master] "[$gate getName]_copy$copies"]
-    $copy setLocation $x $y
-    $copy setPlacementStatus PLACED
-    # the scan enable tree is held from repair, and takes the copies all the same
-    set nearest [lindex [lsort -integer -index 0 [lmap item $scan_enables {
-      list [expr {abs([lindex $item 0] - $x) + abs([lindex $item 1] - $y)}] [lindex $item 2]
-    }]] 0 1]
-    foreach pin {GATE SCE CLK} {
-      set net [expr {$pin eq "SCE" ? $nearest : [[$gate findITerm $pin] getNet]}]
-      set held [$net isDoNotTouch]
-      $net setDoNotTouch 0
-      [$copy findITerm $pin] connect $net
-      $net setDoNotTouch $held
-    }
-    set net [odb::dbNet_create $block clock_gate_copy_[incr ::gate_copy_count]]
-    $net setSigType CLOCK
-    [$copy findITerm GCLK] connect $net
     foreach item $group {
-      [lindex $item 2] disconnect
       [lindex $item 2] connect $net
     }
-    lappend members $copy
-    incr copies
+    lappend members [list $member $kind]
   }
   return $members
 }
 
-# Levels from the sinks up. Taps group the sinks by count and span and stand at each
-# group's centre. Each level above groups the one below and stands at the point of its
+# Levels from the sinks up. Taps group the sinks by count and span, or within a load
+# where one is given, and then only sinks of one kind (an item's fourth field) together,
+# and stand at each group's centre. Each level above groups the one below and stands at the point of its
 # group's extent nearest the root, so that the way from the root runs outward; its
 # links get repeaters. Returns the top items and leaves the cells of each level in
 # trunk_level_insts.
-proc trunk_levels {items counts spans masters prefix} {
+proc trunk_levels {items counts spans masters prefix {tap_load 0}} {
   set level 0
   set ::trunk_level_insts {}
   while {$level == 0 || [llength $items] > [lindex $counts end]} {
     set index [expr {min($level, [llength $counts] - 1)}]
-    set groups [sink_groups $items [lindex $counts $index] [lindex $spans $index]]
+    if {$level == 0 && $tap_load > 0} {
+      set kinds [dict create]
+      foreach item $items {
+        dict lappend kinds [lindex $item 3] $item
+      }
+      set groups {}
+      foreach kind [dict keys $kinds] {
+        lappend groups {*}[load_groups [dict get $kinds $kind] $tap_load $::wire_per_um]
+      }
+    } else {
+      set groups [sink_groups $items [lindex $counts $index] [lindex $spans $index]]
+    }
     set master [lindex $masters [expr {min($level, [llength $masters] - 1)}]]
     set next {}
     set insts {}
@@ -282,7 +426,7 @@ proc trunk_levels {items counts spans masters prefix} {
         set x [expr {min(max($rx, [tcl::mathfunc::min {*}$xs]), [tcl::mathfunc::max {*}$xs])}]
         set y [expr {min(max($ry, [tcl::mathfunc::min {*}$ys]), [tcl::mathfunc::max {*}$ys])}]
       }
-      set driver [trunk_cell ${prefix}_${level}_[incr ::trunk_count] $master $x $y]
+      set driver [trunk_cell ${prefix}_${level}_[incr ::trunk_count] [sized_master $master [group_load $group]] $x $y]
       lassign [$driver getLocation] dx dy
       set net [[$driver getFirstOutput] getNet]
       foreach item $group {

@@ -53,7 +53,9 @@ set report [open $report_file w]
 puts $report "Worst setup paths at ss, functional mode"
 puts $report [format "%4s %8s %-12s %9s %9s %8s %9s  %s" rank slack endpoint data enable share "gate-reg" endpoint]
 set shown 0
+set rank 0
 set classes [dict create]
+set beyond [dict create]
 foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
   set pin [get_property $path_end endpoint]
   set cell [get_cells -of_objects $pin]
@@ -64,7 +66,7 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpo
   }
   if {[string match *dlclkp* $master]} {
     set class "gate enable"
-  } elseif {[get_property $cell is_macro]} {
+  } elseif {[string match sky130_sram_* $master]} {
     set class "memory pin"
   } else {
     set class "register"
@@ -90,24 +92,47 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpo
   if {$class eq "gate enable"} {
     set gate_clock [latency [get_pins [get_full_name $cell]/CLK]]
     set register_times {}
-    foreach load [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $cell]/GCLK]] -filter "direction == input"] {
-      lappend register_times [latency $load]
+    # through the leaf buffers that a copy may drive, to the registers
+    set loads [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $cell]/GCLK]] -filter "direction == input"]
+    while {[llength $loads] > 0} {
+      set next {}
+      foreach load $loads {
+        set load_cell [get_cells -of_objects $load]
+        if {[regexp {__clkbuf_[0-9]+$} [get_property $load_cell ref_name]]} {
+          lappend next {*}[get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $load_cell]/X]] -filter "direction == input"]
+        } else {
+          lappend register_times [latency $load]
+        }
+      }
+      set loads $next
     }
     if {[llength $register_times] > 0} {
       set offset [format "%.3f" [expr {$gate_clock - [tcl::mathop::+ {*}$register_times] / [llength $register_times]}]]
     }
   }
   set slack [get_property $path_end slack]
-  puts $report [format "%4d %8.3f %-12s %9.3f %9.3f %7.0f%% %9s  %s" [incr shown] $slack $class $data $enable \
+  incr rank
+  set row [format "%4d %8.3f %-12s %9.3f %9.3f %7.0f%% %9s  %s" $rank $slack $class $data $enable \
     [expr {100.0 * $enable / max($data, 1e-9)}] $offset [plain [get_full_name $pin]]]
-  dict incr classes $class
-  if {$shown == $path_count} {
+  if {$shown < $path_count} {
+    puts $report $row
+    incr shown
+    dict incr classes $class
+  } elseif {![dict exists $classes $class] && ![dict exists $beyond $class]} {
+    dict set beyond $class $row
+  }
+  if {$shown == $path_count && [dict size $classes] + [dict size $beyond] == 3} {
     break
   }
 }
 puts $report ""
 dict for {class count} $classes {
   puts $report "$class: $count of $shown"
+}
+# the worst path of a class that the first rows leave out, among the 200 worst endpoints
+dict for {class row} $beyond {
+  puts $report "worst $class path beyond the first $shown:"
+  puts $report $row
 }
 close $report
 if {$shown < $path_count} {

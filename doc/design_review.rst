@@ -233,8 +233,11 @@ or the flow run that covers it. No requirement was eased.
      - The route and ECO stages' setup repairs closed these paths. In Release
        1.1 each gate's copies take the enable through a buffer tree with
        repeaters every 400 um, and the repairs close the paths again
-       (+0.013 ns at ss on sign-off's parasitics).
-     - run records Clock-gate copies proved and routed, Release 1.1 sign-off
+       (+0.013 ns at ss on sign-off's parasitics). In Release 1.2 the tree
+       starts at the split buffer with repeaters from 600 um, and the worst
+       enable path is +0.259 ns.
+     - run records Clock-gate copies proved and routed, Release 1.1 sign-off,
+       Release 1.2 sign-off
    * - C2
      - Each copy adds one gate delay (0.51 ns for ``sdlclkp_4``, up to 0.72 ns
        for a resized ``sdlclkp_1``) after the leaf. The core registers came to
@@ -343,7 +346,7 @@ or the flow run that covers it. No requirement was eased.
        the root takes an odd number.
      - sign-off ``clocks`` (tree), ``check-clock-tree``
    * - K8
-     - Equivalence of 2,480 gate cells (3,010 in the release) against 217 gates of the RTL was not
+     - Equivalence of 2,480 gate cells (3,010 in Release 1.1, 1,564 in 1.2) against 217 gates of the RTL was not
        planned.
      - low
      - The equivalence job accepts copies of a clock gate whose enables are
@@ -363,13 +366,17 @@ or the flow run that covers it. No requirement was eased.
        Release 1.1 (+0.013 ns) would fall to about -0.34 ns where a lookup
        gate's copies take leaves.
      - high
-     - None in the flow: the leaf tree of run record Clock power recovery
-       is not taken. Its routed build met +0.08 ns before the ECO's slew
-       repair, with the shorter enable trees.
-     - run record Clock power recovery; ``check-routed`` in CI
+     - Release 1.2 takes the leaf tree within 2.4 mm of the clock pin with
+       shorter enable trees (the split buffer drives the first level,
+       ``buf_16``, leaves of eight) and repairs setup in the ECO rounds to
+       +0.06 ns. The worst enable path of Release 1.2 is +0.259 ns at ss,
+       150th of all endpoints, at a copy over leaves whose clock comes
+       0.638 ns before its registers, behind 0.47 ns of enable tree.
+     - ``make setup-paths`` (Clock schedule, Setup paths of Release 1.2);
+       sign-off ``slack``; ``check-routed`` in CI
    * - P2
      - On the late arrival alone the bank ``clk1`` pins reach 4.27 ns, past
-       the window's 4.2 ns.
+       the window's 4.2 ns (4.38 ns in Release 1.2).
      - medium
      - None: the window is judged on the mean of the early and late
        arrival, as sign-off's clock check does; listed as open (K3).
@@ -377,7 +384,9 @@ or the flow run that covers it. No requirement was eased.
    * - P3
      - The project's clock check leaves the clock-gate cells out of the
        window; a copy's clock pin lies about 0.4 ns before its registers,
-       2.88 ns for the earliest register of Release 1.1.
+       2.88 ns for the earliest register of Release 1.1. In Release 1.2 a
+       copy over leaves lies a leaf stage earlier still: the gate cells'
+       clock pins lie at 2.677 to 3.369 ns.
      - medium
      - None yet: the window is read as the registers' and the memories'
        clock pins; listed as open.

@@ -8,7 +8,8 @@ timing view and parasitics for each of the corners ``ss_100C_1v60``,
 supplies, and the constraints of the functional and shift modes.
 
 Figures below come from ``make signoff`` on a clean checkout of commit
-``8483c17`` (run record Release 1.0 sign-off), unless another run is named.
+``979d7f2``, Release 1.2 (run record Release 1.2 sign-off), unless another run
+is named.
 The block's open items are listed in the README and in ``signoff/pending``.
 
 Outline and pins
@@ -82,18 +83,18 @@ its tree, placed beside the pin, which passes ``clk_scan`` instead while
      - 9.615 ns
      - north
      - 3.0 to 4.2 ns
-     - registers 3.27 to 3.64 ns, memory clock pins 3.46 to 4.07 ns, on
+     - registers 3.28 to 3.79 ns, memory clock pins 3.45 to 4.18 ns, on
        sign-off's parasitics
    * - ``clk_fe``
      - 12.5 ns
      - west
      - 3.0 to 4.2 ns
-     - registers 3.45 to 3.67 ns on sign-off's parasitics
+     - registers 3.45 to 3.65 ns on sign-off's parasitics
    * - ``clk_ro``
      - 12.5 ns
      - east
      - 3.0 to 4.2 ns
-     - registers 3.57 to 3.61 ns on sign-off's parasitics
+     - registers 3.53 to 3.57 ns on sign-off's parasitics
    * - ``clk_scan``
      - 40 ns
      - south
@@ -105,13 +106,13 @@ is balanced with its neighbours by the arrival at its clock pins. Every sink
 of the three trees lies inside it. The figures are insertion delays without
 the on-chip variation derates, the mean of the early and late arrival under
 the constraints' 5% derates; the late arrivals of the bank ``clk1`` pins reach
-4.27 ns. The views give each clock's insertion delay at their clock pins
+4.38 ns. The views give each clock's insertion delay at their clock pins
 (``min_clock_tree_path`` and ``max_clock_tree_path``).
 
 The clock schedule has one offset inside the block: the ``clk1`` pins of the
 eight bank macros arrive 0.5 ns after the mean of the core registers. The
 Clock schedule document gives the offset, its sinks and the path that needs
-it. The offset is realised within 0.065 ns of plan on sign-off's parasitics,
+it. The offset is realised within 0.086 ns of plan on sign-off's parasitics,
 against a tolerance of 0.15 ns. The chip sees it only through the views.
 
 Port budgets
@@ -226,9 +227,9 @@ differs by more than 0.05 ns.
 Output paths timed on a view get no credit for clock reconvergence
 pessimism inside the block, which the flat block takes between the launching
 register and the reference register. They come out slightly pessimistic. At
-ss the views check reads at least +0.396 ns of setup at every port of the
-flat block (``scan_out[7]`` the worst, ``q_ready`` +0.563 ns), and each view
-agrees with it within 8 ps. Sign-off's output checks read more than this rule,
+ss the views check reads at least +0.028 ns of setup at every port of the
+flat block (``q_ready`` the worst; +0.451 ns on the Release 1.1 layout), and
+each view agrees with it within 7 ps. Sign-off's output checks read more than this rule,
 because they take the reference register's late clock arrival for the
 required time where this rule takes the early one (run record Hand-off
 parasitics from sign-off's extraction).
@@ -355,9 +356,9 @@ more drop inside the block than measured.
 
 The static IR-drop limit is 3% of 1.80 V (54 mV) on each rail, and the drops
 of the chip grid and of the block add. The block's static drop was measured at
-7.40 mV (0.41%) on VGND and 7.54 mV (0.42%) on VPWR at the typical corner, with
-272.8 mW in the block and 5 mW in each memory, on the Release 1.1 layout. This
-level takes 0.42 points of the 3%, which leaves 2.58% (46.5 mV) to the chip's
+7.24 mV (0.40%) on VGND and 7.23 mV (0.40%) on VPWR at the typical corner, with
+258.9 mW in the block and 5 mW in each memory, on the Release 1.2 layout. This
+level takes 0.40 points of the 3%, which leaves 2.60% (46.8 mV) to the chip's
 grid up to the block's edge pins. The 5 mW for each
 memory is the specification's figure, not a measurement.
 

@@ -206,15 +206,116 @@ and the worst path, through that branch to a gate copy's enable, fell to
 -1.16 ns. Upsizing the drivers first (commit ``41699aa``) upsized one driver
 and left the miss, and design repair did the same. A clean checkout of
 ``cad4cff`` reproduced the same figures in the ECO stage. The flow therefore
-builds the Release 1.1 tree again (commit ``e202868``), and the new tree waits
+builds the Release 1.1 tree again (commit ``e202868``), and the new tree waited
 for an ECO round that mends such a miss without new long nets, or an enable
-tree whose branches stay within the slew limit.
+tree whose branches stay within the slew limit; the next part gives both.
+
+The enable branches at their cause
+----------------------------------
+
+The slew miss of ``cad4cff`` was read on its routed layout: the branch from
+``gate_enable_478_repeater_6`` to ``gate_enable_478_buffer_0_4``, 454 um
+straight north across the row of query-queue memories, was routed 1.4 mm
+round the second queue memory, through the next gap to the west, and its
+``buf_16`` drove it at 0.57 ns of slew at ss before any repair. ``buf_16`` is
+the largest buffer, so upsizing had nothing to give, and design repair put
+its buffers along that detour. Three builds from the same placement followed,
+all with the tree of ``cad4cff`` and the ECO rounds of ``41699aa``; figures
+after the ECO stage are on sign-off's parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 20 22 24
+
+   * - enable trees
+     - registers (mean, skew)
+     - setup, hold; misses
+     - outcome
+   * - a: a branch that must go round a memory follows the shortest way
+       round, with repeaters every 400 um along it
+     - 3.30 to 3.84 ns (3.65, 0.54)
+     - +0.02 ns, +0.03 ns; two slew misses, up to 0.94 ns
+     - not taken
+   * - b: repeaters from 600 um, and the ECO rounds' design repair with the
+       enable trees held
+     - 3.28 to 3.80 ns (3.59, 0.52)
+     - +0.12 ns, +0.03 ns; none
+     - taken for Release 1.2
+   * - c: the Release 1.1 enable trees (leaves of four, ``buf_8``
+       repeaters every 400 um) below the new clock tree
+     - 3.27 to 3.86 ns (3.60, 0.59)
+     - +0.15 ns, +0.08 ns; none
+     - not taken: skew 0.015 ns under its limit
+
+In build a, the first layout put repeaters inside the 48 um gaps between
+the queue memories, and the global route overflowed there (two edges near
+1600.8, 2359.8 um), so repeaters were kept out of the gaps. Routed, the gap
+between the second and third queue memories was full: a lane net from a
+buffer at its south mouth to a load 155 um north was routed 1.7 mm, its slew
+came to 0.57 ns, and the last round's design repair put a buffer on it whose
+input reached 0.94 ns. The enable branches that this build led through the
+gaps took tracks that the lane nets had used. Build b leaves the router its
+way and shortens every enable branch instead, so that no branch reaches the
+slew limit even on a detour; the ECO rounds upsize slew drivers first and
+repair the rest with the enable trees held, so that no buffer goes on an
+enable branch. Its first round on sign-off's parasitics met setup at
++0.054 ns with no slew or capacitance miss, and the second, after one setup
+repair, +0.116 ns. Build c met setup too, with 0.27 mW more in the enable
+trees by the tree-stage estimate and a skew of 0.585 ns.
+
+.. list-table:: Tree-stage estimate of the three, mW
+   :header-rows: 1
+
+   * - build
+     - clock network
+     - enable trees
+     - enable cells
+   * - a
+     - 52.67
+     - 1.82
+     - 624
+   * - b
+     - 52.59
+     - 1.78
+     - 627
+   * - c
+     - 52.62
+     - 2.03
+     - 898
+
+Sign-off's power check alone (``--only power``) on build b read 258.86 mW,
+against 272.84 mW for Release 1.1. Its split by part of the tree is in the
+Clock schedule (Power); the flow builds this tree from commit ``55211d3``,
+and the ECO stage of ``make`` on that commit ended at the same figures as
+build b, round for round.
+
+What limits the power
+---------------------
+
+The 250 mW aim needs the clock network and enable trees at 43.5 mW; build b
+has them at 52.4 mW on sign-off's figures. The largest part left is the root
+and its links, 14.8 mW in 286 cells, and on the tree stage's placement the
+links run as a star: the root's links to the 35 trunk nodes add up to
+58.2 mm of Manhattan length, and the nodes' links to their 273 taps to
+87.5 mm, where a spanning tree over the root and the nodes is 9.9 mm long.
+Links that share their way (Attempt 3 above) need
+a level of branching cells, and the one tried, three levels of trunk nodes,
+made the registers 0.64 ns later. The leaves that gate the wire behind a
+copy cost 0.35 ns, which the registers farther than 2.4 mm from the clock
+pin cannot spare while the bank ``clk1`` pins must stay 0.5 ns after the
+mean and inside 4.2 ns: with leaves everywhere the clock network came to
+43.0 mW at the tree stage, about 10 mW under build b, and put those pins past
+the window. A release under 250 mW needs both: links that share their way
+without a stage more, and the time for leaves at the far registers.
 
 Not checked
 -----------
 
-No whole sign-off run was made on any of these trees, and no power figure of
+Builds a and c had no sign-off run and no power check of their own; their
+power is the tree-stage estimate. No whole sign-off run was made on the
+earlier trees of this record, and no power figure of
 them comes from sign-off's power check: the tree-stage figures are
 ``scripts/power_split.tcl`` on the placement estimate. The equivalence job
-was not run on them. The tree of the last row was not checked for hold at ff
-after the ECO stage, nor for clock-pin slew at tt.
+was not run on them. The tree of ``cad4cff`` was not checked for hold at ff
+after the ECO stage, nor for clock-pin slew at tt. Build b is checked in
+full by run record Release 1.2 sign-off.

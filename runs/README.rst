@@ -183,3 +183,21 @@ holds the figures of the last whole sign-off run, written by its
      - 0
      - not run
      - not measured
+   * - 18 clock power recovery, build b
+     - ``55211d3``
+     - ECO stage, on sign-off's extraction; taken for Release 1.2
+     - +0.116 ns
+     - 0
+     - +0.033 ns
+     - 0
+     - 0 router
+     - 1.090 mm2
+   * - 19 release 1.2 sign-off
+     - ``979d7f2``
+     - sign-off and ``--release``, SIGNOFF PASS
+     - +0.123 ns
+     - 0
+     - +0.031 ns
+     - 0
+     - 0 router, 0 sign-off
+     - 1.090 mm2

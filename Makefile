@@ -200,3 +200,6 @@ clean:
 	rm -rf $(BUILD) $(KIT)
 
 -include mk/views.mk
+
+# the inclusive cut of Release 1.3: patched sources and their bench
+include mk/eco_bench.mk

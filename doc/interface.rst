@@ -203,7 +203,8 @@ the table does not list are ignored. There are no read-back registers.
      - ``CUT``
      - 15 to 0
      - 0xFFFF
-     - chi-square cut: a hit is a candidate when its value is below it
+     - chi-square cut: a hit is a candidate when its value is at most the cut
+       (Release 1.3) or below it (Release 1.2)
    * - 1
      - ``LINK_ENABLE``
      - 3 to 0
@@ -323,10 +324,14 @@ division:
 
     chi = min(floor(dt\ :sup:`2` wt / 65536) + floor(dr\ :sup:`2` wr / 64) + floor(dc\ :sup:`2` wc / 64), 65535)
 
-A hit is a candidate when chi < ``CUT``. The best hit is the one with the
-lowest chi among all stored hits of the crossing. On equal values the earlier
-hit is kept: the lower pair index, then the first hit of the pair. The query
-is found when the best hit is a candidate.
+As of Release 1.3 a hit is a candidate when chi <= ``CUT``, so the reset value
+accepts every stored hit, including one whose chi saturated at 65535. In
+Release 1.2 a hit was a candidate when chi < ``CUT``. Only stored hits take
+part, so the empty second place of the last pair in a crossing with an odd
+number of hits is never a candidate and never the best hit, at any cut. The
+best hit is the one with the lowest chi among all stored hits of the crossing.
+On equal values the earlier hit is kept: the lower pair index, then the first
+hit of the pair. The query is found when the best hit is a candidate.
 
 Results
 -------
@@ -363,7 +368,7 @@ Results
      - found
      - the best hit
    * - 1
-     - none under the cut, or the crossing holds no hit
+     - no candidate, or the crossing holds no hit
      - zero
    * - 2
      - crossing not available

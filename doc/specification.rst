@@ -5,7 +5,7 @@ Alrakis-THA is the track-hit association unit of the timing layer of a
 precision-timing detector concentrator. Hits from four front-end links are
 stored by crossing in four SRAM banks. Each track query reads the hits of its
 crossing, every hit is scored by a weighted chi-square in one of eight lanes,
-and a resolver returns the best hit under a configured cut together with the
+and a resolver returns the best hit within a configured cut together with the
 number of candidates. The block is one flat level, ``alrakis_tha``, in
 sky130hd at 104 MHz, with twelve SRAM macros.
 
@@ -153,7 +153,10 @@ Resolver
    context's best in a one-cycle loop, counts candidates, and after the last
    pair pushes the result into the context's 4-entry result queue. A context
    is loaded only while its queued results and results in flight leave an
-   entry free.
+   entry free. As of Release 1.3 a hit is counted when its value is at most
+   the cut, and the empty second place of the last pair of an odd crossing is
+   left out by its presence bit rather than by the maximum value that it
+   scores. Release 1.2 counted values below the cut.
 
 Merge and result FIFOs
    Up to two results a cycle from the eight result queues and the lookup are

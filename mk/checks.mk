@@ -22,7 +22,7 @@ CI_EQUIVALENCE_TARGET ?= equivalence
         check-cases-placed check-cases-routed power-split setup-paths
 
 # every step runs, and the first failures are named at the end
-CI_STEPS = signoff-sources $(CI_FLOW_TARGET) signoff-early $(CI_EQUIVALENCE_TARGET) \
+CI_STEPS = signoff-sources eco-bench check-cases-eco-bench $(CI_FLOW_TARGET) signoff-early $(CI_EQUIVALENCE_TARGET) \
            check-floorplan check-reset-states check-cases-placed check-routed check-antennas check-cases-routed-drc
 
 ci:

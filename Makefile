@@ -201,5 +201,6 @@ clean:
 
 -include mk/views.mk
 
-# the inclusive cut of Release 1.3: patched sources and their bench
+# the inclusive cut of Release 1.3, as an ECO on this database
 include mk/eco_bench.mk
+include mk/eco.mk

@@ -69,7 +69,7 @@ hold-classes: $(ROUTED_DEF)
 check-scan-shift: $(ROUTED_DEF) $(ROUTED_NETLIST)
 	mkdir -p $(CHECKS)
 	DEF=$(ROUTED_DEF) CHAINS_OUT=$(CHECKS)/routed_chains.txt $(LAYOUT_SHELL) scripts/list_chains.tcl
-	scripts/check_scan_shift.sh $(ROUTED_NETLIST) $(CHECKS)/routed_chains.txt
+	OUT=$(CHECKS)/scan_shift scripts/check_scan_shift.sh $(ROUTED_NETLIST) $(CHECKS)/routed_chains.txt
 
 # each own check fails on its bad inputs
 check-cases-placed:

@@ -14,7 +14,8 @@ since their equivalence could not be proved after repair. The planned
 the tree, and had two independent reviews of the same kind; they gave the
 cases K1 to K9, and the cases C1 to C6 apply again. The clock tree of the
 recovery attempts (run record Clock power recovery) had one independent
-review of the same kind, which gave the cases P1 to P4. The fix is in the plan and the
+review of the same kind, which gave the cases P1 to P4. The case E1 is a fault of the cut rule
+of Release 1.2, which the ECO of Release 1.3 fixes. The fix is in the plan and the
 Specification, and the last column names the testbench run (``+test=NAME``)
 or the flow run that covers it. No requirement was eased.
 
@@ -399,3 +400,19 @@ or the flow run that covers it. No requirement was eased.
      - None: the locked limits set this figure for sign-off's power check,
        and the release aim of 250 mW is measured on it.
      - sign-off ``power``
+   * - E1
+     - No setting of ``CUT`` accepts every stored hit. A hit whose chi
+       saturated at 65535 is never below the widest cut, 0xFFFF, so a
+       crossing that holds only such hits reports status 1, as an empty
+       crossing does, and the unit cannot run uncut to calibrate the
+       weights. An inclusive compare alone would count the empty second
+       place of a half pair, scored 0xFFFF, at that cut: a crossing of 33
+       hits would report 34 candidates.
+     - serious
+     - As of Release 1.3 a hit is a candidate when chi <= ``CUT``, and the
+       resolver counts a place only where a hit is present. Made as an ECO
+       on the routed database of Release 1.2 (run record Inclusive cut
+       ECO).
+     - ``inclusive_cut`` of the patched bench, which fails on the Release 1.2
+       RTL in all six cases and on an RTL that scores the absent hit under
+       an inclusive compare in ``half_pair`` (``make check-cases-eco-bench``)

@@ -12,6 +12,45 @@ Figures below come from ``make signoff`` on a clean checkout of commit
 is named.
 The block's open items are listed in the README and in ``signoff/pending``.
 
+Release 1.3
+-----------
+
+Release 1.3 changes one rule of the resolver as an ECO on the routed
+database of Release 1.2: a hit is a candidate when chi <= ``CUT``, so the
+reset cut accepts every stored hit (Interface, Chi-square). Ports, pins, the
+outline, the placement of every cell of Release 1.2 and the clock trees are
+unchanged, and the block's port timing is unchanged within a few
+picoseconds, with one exception in the shift path. Its views stand in
+``build/alrakis_tha_inclusive_cut/handoff`` under the same names, and ``make
+eco-handoff`` builds them (``make eco-view-diff`` compares them with those
+of Release 1.2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - against Release 1.2
+   * - abstract LEF
+     - equal to the byte
+   * - Liberty, each corner
+     - 10 of 1,550 tables moved. The clock-to-output arcs of ``scan_out[7]``
+       are up to 235 ps slower at ss (128 ps at tt, 78 ps at ff), because
+       the last register of chain 7, ``u_lanes[0].u_lane_pair.u_lane_first.chi_valid``,
+       now also drives a gate of the new logic. Every other arc moved by
+       less than 4 ps. The area grew by 1,175 um2.
+   * - SDC of each mode
+     - the same budgets, with reference registers chosen anew on the ECO
+       layout
+   * - GDS, DEF, netlists, parasitics
+     - the ECO layout
+
+On the ECO layout sign-off reads the same worst paths as on Release 1.2:
+setup +0.123 ns and recovery +0.151 ns at ss, hold +0.031 ns at ff, and
++0.388 ns at ``q_ready``. The views check reads +0.029 ns at ``q_ready`` at
+ss. Power is 258.99 mW (258.86 mW) and the IR drop 0.40%. The insertion
+delays, skew and the bank ``clk1`` offset are those of Release 1.2 within
+2 ps (run record Release 1.3 sign-off).
+
 Outline and pins
 ----------------
 
@@ -224,15 +263,32 @@ on outputs, and for hold the other way round. ``make check-views`` compares
 every view with the flat block in this way and fails on a port slack that
 differs by more than 0.05 ns.
 
-Output paths timed on a view get no credit for clock reconvergence
-pessimism inside the block, which the flat block takes between the launching
-register and the reference register. They come out slightly pessimistic. At
-ss the views check reads at least +0.028 ns of setup at every port of the
-flat block (``q_ready`` the worst; +0.451 ns on the Release 1.1 layout), and
-each view agrees with it within 7 ps. Sign-off's output checks read more than this rule,
-because they take the reference register's late clock arrival for the
-required time where this rule takes the early one (run record Hand-off
-parasitics from sign-off's extraction).
+At ss the views check reads at least +0.028 ns of setup at every port of
+the flat block of Release 1.2 (``q_ready`` the worst; +0.451 ns on the
+Release 1.1 layout), and each view agrees with it within 7 ps. Sign-off's
+output checks read more than this rule, because they take the reference
+register's late clock arrival for the required time where this rule takes
+the early one (run record Hand-off parasitics from sign-off's extraction).
+
+The margin of ``q_ready`` fell because of two hold cells on its port net.
+The path starts at the core reset synchroniser's last stage, whose clock
+arrives at 3.748 ns, and runs through the reset fan-out, the output gate, the
+port buffer and the cells ``hold61462`` (``clkbuf_1``, 0.143 ns) and
+``hold60699`` (``buf_1``, 0.410 ns at 0.41 ns of slew into the 20 fF load).
+The data arrive at 8.398 ns against a required time of 8.426 ns, which is
+the period less the uncertainty and an output delay of 4.3 ns less the early
+arrival, 3.411 ns, of the reference register. The hold repair of the routing
+stage added both cells. On the estimate of that stage the reference register's
+late clock came 0.356 ns after the early clock of the launching register at
+ff, which left the hold check of the port at +0.078 ns, near the repair's
+margin. With both cells taken out of the final netlist, the check reads
++0.390 ns, so they account for 0.36 of the 0.42 ns that the port lost since
+Release 1.1. The reference register's early arrival moved about 0.08 ns
+later, in the port's favour. The remaining 0.06 ns was not split between the
+launch clock and the data path, since the Release 1.1 database was not
+rebuilt for this. Read the same way with the cells taken out, the hold
+check of the port at ff keeps +0.175 ns. The design of Release 1.2 is
+left as it is, and sign-off reads +0.387 ns at this port.
 
 Each reset input is timed at the chip as an input with 0 ns input delay
 against its own clock, and with no hold check. This stands for the block's
@@ -405,6 +461,10 @@ Rebuilding the views
      - checks the LEF against the routed DEF and the GDS (outline, pins, edges,
        layers, obstructions), each Liberty view against the flat block at ss,
        tt and ff, and each mode's constraints on the delivered netlist
+   * - ``make eco-handoff``
+     - the same views of the Release 1.3 layout, in
+       ``build/alrakis_tha_inclusive_cut/handoff``, which ``make eco-signoff``
+       also checks in this way
 
 ``make views`` and ``make handoff`` first rebuild any stage of the flow whose
 inputs have changed. ``make check-views`` builds nothing and reads the files of

@@ -80,7 +80,7 @@ $(ECO_LAYOUT_VIEWS): $(ECO_HANDOFF)/$(DESIGN)%: $(ECO_BUILD)/6_final% | $(ECO_HA
 # The frozen build to its views, the ECO layout to its views, then the ECO's sign-off run
 # and the project's own checks on the ECO layout. The checks take the ECO build in place
 # of the frozen one, and its finished files are never remade from the flow's stages.
-eco-signoff: $(BUILD)/6_final.def $(ECO_BUILD)/1_synth.v $(ECO_BUILD)/6_final.gds eco-handoff
+eco-signoff: eco-src $(BUILD)/6_final.def $(ECO_BUILD)/1_synth.v $(ECO_BUILD)/6_final.gds eco-handoff
 	$(MAKE) --no-print-directory eco-signoff-checks
 
 ECO_CHECK_OVERRIDES = BUILD=$(ECO_BUILD) ROUTED_STAGE=6_final SIGNOFF_CONFIG=$(ECO_CONFIG) \

@@ -201,3 +201,21 @@ holds the figures of the last whole sign-off run, written by its
      - 0
      - 0 router, 0 sign-off
      - 1.090 mm2
+   * - 20 inclusive cut ECO, first version
+     - working tree before ``1ce2a8b``
+     - ECO on the Release 1.2 database; not taken
+     - +0.097 ns (changed registers +0.370 ns)
+     - 0
+     - +0.081 ns, after the router's hold repair padded 235 endpoints
+     - 0
+     - 0 router
+     - 1.092 mm2
+   * - 20 inclusive cut ECO
+     - ``1ce2a8b``
+     - ECO on the Release 1.2 database, whole sign-off of its configuration, SIGNOFF PASS
+     - +0.123 ns (changed registers +0.155 ns)
+     - 0
+     - +0.031 ns
+     - 0
+     - 0 router, 0 sign-off
+     - 1.091 mm2

@@ -219,3 +219,12 @@ holds the figures of the last whole sign-off run, written by its
      - 0
      - 0 router, 0 sign-off
      - 1.091 mm2
+   * - 21 release 1.3 sign-off
+     - ``80654a8``
+     - sign-off of both configurations and ``--release`` of the ECO, SIGNOFF PASS
+     - +0.123 ns
+     - 0
+     - +0.031 ns
+     - 0
+     - 0 router, 0 sign-off
+     - 1.091 mm2

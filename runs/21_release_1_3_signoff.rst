@@ -13,7 +13,10 @@ groups (``error bench: the design's bench: there is no file
 build/alrakis_tha_inclusive_cut/src/tb/...``), because the target laid the
 patched RTL, which synthesis needs, but not the patched bench. In the working
 checkout the bench had been laid by ``make eco-bench`` before. Commit
-``80654a8`` makes the target lay both, and that run was stopped.
+``80654a8`` makes the target lay both, and that run was stopped. The same
+commit also carries first drafts of this release's documents, which were
+staged with the fix; its build inputs differ from those of ``1ce2a8b`` in that
+target alone.
 
 On a new clean checkout of ``80654a8``, ``make signoff THREADS=8`` rebuilt
 every stage of Release 1.2 from the RTL, its views, the whole sign-off run

@@ -201,6 +201,5 @@ clean:
 
 -include mk/views.mk
 
-# the inclusive cut of Release 1.3, as an ECO on this database
-include mk/eco_bench.mk
-include mk/eco.mk
+# the testbench on RTL with known faults
+include mk/bench_cases.mk

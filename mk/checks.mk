@@ -22,7 +22,7 @@ CI_EQUIVALENCE_TARGET ?= equivalence
         check-cases-placed check-cases-routed power-split setup-paths
 
 # every step runs, and the first failures are named at the end
-CI_STEPS = signoff-sources eco-bench check-cases-eco-bench $(CI_FLOW_TARGET) signoff-early $(CI_EQUIVALENCE_TARGET) \
+CI_STEPS = signoff-sources check-cases-bench $(CI_FLOW_TARGET) signoff-early $(CI_EQUIVALENCE_TARGET) \
            check-floorplan check-reset-states check-cases-placed check-routed check-antennas check-cases-routed-drc
 
 ci:
@@ -84,7 +84,7 @@ signoff-checks:
 	signoff run $(SIGNOFF_CONFIG) || failed=" signoff"; \
 	for step in check-floorplan check-clock-tree check-hold-buffers check-reset-states \
 	            check-reset-states-netlist check-scan-shift check-routed check-antennas check-cases-placed \
-	            check-cases-routed check-views check-cases-views; do \
+	            check-cases-routed check-views check-cases-views check-cases-bench; do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff-checks: failed:$$failed"; exit 1; fi; \

@@ -788,10 +788,10 @@ package tha_model;
           value = chi_square(query, kept[link][index]);
           result.kept++;
           if (value < minimum) minimum = value;
-          if (value < cut) count++;
+          if (value <= cut) count++;
         end
       if (count > 63) count = 63;
-      if (result.kept == 0 || minimum >= cut) begin
+      if (result.kept == 0 || minimum > cut) begin
         result.status = 1;
         return result;
       end
@@ -812,7 +812,7 @@ package tha_model;
       if (expected.loose) begin
         if (seen.status == 1) return seen.chi == 0 && seen.candidates == 0 && seen.time_value == 0
                                       && seen.row == 0 && seen.column == 0;
-        if (seen.status != 3 || seen.chi >= expected.cut) return 0;
+        if (seen.status != 3 || seen.chi > expected.cut) return 0;
         for (int link = 0; link < 4; link++)
           foreach (target.hits[link][index]) begin
             hit_t hit;

@@ -1,62 +1,0 @@
-{
-  "top": "alrakis_tha",
-  "files": [
-    "build/alrakis_tha_inclusive_cut/src/rtl/tha_pkg.sv",
-    "build/alrakis_tha_inclusive_cut/src/rtl/tha_clock_gate.sv",
-    "build/alrakis_tha_inclusive_cut/src/rtl/tha_clock_mux.sv",
-    "build/alrakis_tha_inclusive_cut/src/rtl/tha_sync.sv",
-    "build/alrakis_tha_inclusive_cut/src/rtl/tha_reset_sync.sv",
-    "build/alrakis_tha_inclusive_cut/src/rtl/tha_sram_512x32.sv",
-    "build/alrakis_tha_inclusive_cut/src/rtl/tha_sram_256x32.sv",
-    "build/alrakis_tha_inclusive_cut/src/rtl/tha_async_fifo.sv",
-    "build/alrakis_tha_inclusive_cut/src/rtl/tha_context.sv",
-    "build/alrakis_tha_inclusive_cut/src/rtl/tha_arbiter.sv",
-    "build/alrakis_tha_inclusive_cut/src/rtl/tha_bank.sv",
-    "build/alrakis_tha_inclusive_cut/src/rtl/tha_crossbar.sv",
-    "build/alrakis_tha_inclusive_cut/src/rtl/tha_lane.sv",
-    "build/alrakis_tha_inclusive_cut/src/rtl/tha_lane_pair.sv",
-    "build/alrakis_tha_inclusive_cut/src/rtl/tha_config.sv",
-    "build/alrakis_tha_inclusive_cut/src/rtl/tha_index.sv",
-    "build/alrakis_tha_inclusive_cut/src/rtl/tha_link_head.sv",
-    "build/alrakis_tha_inclusive_cut/src/rtl/tha_packer.sv",
-    "build/alrakis_tha_inclusive_cut/src/rtl/tha_window.sv",
-    "build/alrakis_tha_inclusive_cut/src/rtl/tha_ingest.sv",
-    "build/alrakis_tha_inclusive_cut/src/rtl/tha_link_rx.sv",
-    "build/alrakis_tha_inclusive_cut/src/rtl/tha_link_ingest.sv",
-    "build/alrakis_tha_inclusive_cut/src/rtl/tha_lookup.sv",
-    "build/alrakis_tha_inclusive_cut/src/rtl/tha_result_queue.sv",
-    "build/alrakis_tha_inclusive_cut/src/rtl/tha_merge.sv",
-    "build/alrakis_tha_inclusive_cut/src/rtl/tha_query_queue.sv",
-    "build/alrakis_tha_inclusive_cut/src/rtl/tha_resolver.sv",
-    "build/alrakis_tha_inclusive_cut/src/rtl/tha_result_fifos.sv",
-    "build/alrakis_tha_inclusive_cut/src/rtl/tha_result_out.sv",
-    "build/alrakis_tha_inclusive_cut/src/rtl/alrakis_tha.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {"port": "clk_core", "period_ns": 9.615, "target_ns": 9.615},
-    {"port": "clk_fe", "period_ns": 12.5, "target_ns": 12.5},
-    {"port": "clk_ro", "period_ns": 12.5, "target_ns": 12.5},
-    {"port": "clk_scan", "period_ns": null, "target_ns": 40.0}
-  ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [
-    {"port": "rst_fe_n", "active": "low", "sync": false},
-    {"port": "rst_ro_n", "active": "low", "sync": false}
-  ],
-  "bench": {
-    "top": "alrakis_tha_tb",
-    "files": ["build/alrakis_tha_inclusive_cut/src/tb/tha_model.sv", "build/alrakis_tha_inclusive_cut/src/tb/alrakis_tha_tb.sv"],
-    "inc": [],
-    "data": [],
-    "seconds": 40,
-    "plusargs": ["+test=workload", "+test=latency", "+test=reset_fe", "+test=reset_core", "+test=reset_ro", "+test=links", "+test=ring", "+test=queue_full", "+test=wrap", "+test=ties", "+test=inclusive_cut"]
-  },
-  "spec": "doc/interface.rst",
-  "model": "build/alrakis_tha_inclusive_cut/src/tb/tha_model.sv",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"],
-  "platform": "sky130hd",
-  "flow": {"config": null, "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
-  "goal": {"figure": "bench_queries_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
-}

@@ -31,6 +31,7 @@ module alrakis_tha #(
   logic fe_clk;
   logic ro_clk;
   logic core_run;
+  logic core_run_port;
   logic core_rst_n;
   logic fe_run;
   logic fe_rst_n;
@@ -60,11 +61,14 @@ module alrakis_tha #(
   );
 
   // reset synchronisers
-  tha_reset_sync u_core_reset (
+  tha_reset_sync #(
+    .PORT_COPY (1'b1)
+  ) u_core_reset (
     .clk       (core_clk),
     .rst_pin_n (rst_core_n),
     .test_mode (test_mode),
     .run       (core_run),
+    .run_port  (core_run_port),
     .rst_n     (core_rst_n)
   );
 
@@ -73,6 +77,7 @@ module alrakis_tha #(
     .rst_pin_n (rst_fe_n),
     .test_mode (test_mode),
     .run       (fe_run),
+    .run_port  (),
     .rst_n     (fe_rst_n)
   );
 
@@ -81,6 +86,7 @@ module alrakis_tha #(
     .rst_pin_n (rst_ro_n),
     .test_mode (test_mode),
     .run       (ro_run),
+    .run_port  (),
     .rst_n     (ro_rst_n)
   );
 
@@ -136,6 +142,7 @@ module alrakis_tha #(
     .clk           (core_clk),
     .rst_n         (core_rst_n),
     .run           (core_run),
+    .run_port      (core_run_port),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .q_data        (q_data),

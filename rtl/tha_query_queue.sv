@@ -2,6 +2,7 @@ module tha_query_queue (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        run,
+  input  logic        run_port,
   input  logic        test_mode,
   input  logic        scan_en,
   input  logic [95:0] q_data,
@@ -46,7 +47,7 @@ module tha_query_queue (
   logic [97:0] head_entries [HEAD_ENTRIES];
 
   // input register
-  assign q_ready = ready & run;
+  assign q_ready = ready & run_port;
   assign transfer = q_valid & q_ready;
 
   tha_clock_gate u_input_gate (

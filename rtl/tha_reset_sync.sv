@@ -1,8 +1,11 @@
-module tha_reset_sync (
+module tha_reset_sync #(
+  parameter bit PORT_COPY = 1'b0
+) (
   input  logic clk,
   input  logic rst_pin_n,
   input  logic test_mode,
   output logic run,
+  output logic run_port,
   output logic rst_n
 );
 
@@ -29,6 +32,19 @@ module tha_reset_sync (
     .S  (test_mode),
     .X  (run)
   );
+
+  // A copy of run for a ready output at the edge. Behind the fan-out of run, q_ready
+  // kept 0.03 ns of its output budget.
+  if (PORT_COPY) begin : u_port_copy
+    sky130_fd_sc_hd__mux2_1 u_run_port_mux (
+      .A0 (run_sync),
+      .A1 (rst_pin_n),
+      .S  (test_mode),
+      .X  (run_port)
+    );
+  end else begin : u_no_port_copy
+    assign run_port = run;
+  end
 
   sky130_fd_sc_hd__mux2_4 u_reset_mux (
     .A0 (stage3),

@@ -61,7 +61,7 @@ EXTRACT_RUN = openroad -no_init -no_splash -threads 1 -exit
 EXTRACT_VERSION = $(shell openroad -version 2>&1 | head -1)
 
 $(eval $(call stamp,synth,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk,$(KIT_FILES),$(SYNTH_VERSION) LANES=$(LANES) SDC=$(SDC_FILE)))
-$(eval $(call stamp,floorplan,$(FLOW_SETUP) $(FLOW)/floorplan.tcl $(FLOW)/pdn.tcl $(FLOW)/scan.tcl,$(BUILD)/synth.stamp,$(PNR_VERSION)))
+$(eval $(call stamp,floorplan,$(FLOW_SETUP) $(FLOW)/floorplan.tcl $(FLOW)/pins.tcl $(FLOW)/pdn.tcl $(FLOW)/scan.tcl,$(BUILD)/synth.stamp,$(PNR_VERSION)))
 $(eval $(call stamp,place,$(FLOW_SETUP) $(FLOW)/place.tcl $(FLOW)/scan.tcl,$(BUILD)/floorplan.stamp,$(PNR_VERSION)))
 $(eval $(call stamp,cts,$(FLOW_SETUP) $(FLOW)/cts.tcl $(FLOW)/clock_schedule.csv,$(BUILD)/place.stamp,$(PNR_VERSION) $(CTS_OPTIONS)))
 $(eval $(call stamp,route,$(FLOW_SETUP) $(FLOW)/route.tcl,$(BUILD)/cts.stamp,$(PNR_VERSION)))

@@ -77,6 +77,10 @@ set width_by_area [expr {($free_area + $halo_area) / $core_height}]
 set width_by_north_row [expr {$north_x1 + $tap_distance + $macro_halo - $core_x0}]
 set core_width [expr {max($width_by_area, $width_by_north_row)}]
 set core_width [expr {ceil($core_width / $site_width - 1e-6) * $site_width}]
+set sized_width $core_width
+if {[info exists held_die_width]} {
+  set core_width [expr {$held_die_width - 2 * $core_x0}]
+}
 set die_width [expr {$core_width + 2 * $core_x0}]
 set die_height [expr {$core_height + 2 * $core_y0}]
 set aspect [expr {max($die_width, $die_height) / min($die_width, $die_height)}]
@@ -92,6 +96,7 @@ puts [format "  macros with halos    %9d       %12.0f um2" [llength $macros] $ha
 puts [format "  core height          %25.2f um   (macro stack)" $core_height]
 puts [format "  core width by area   %25.2f um" $width_by_area]
 puts [format "  core width by row    %25.2f um   (north row and its tap margins)" $width_by_north_row]
+puts [format "  core width by size   %25.2f um" $sized_width]
 puts [format "  core width           %25.2f um" $core_width]
 puts [format "  east region          %25.2f um" [expr {$core_x0 + $core_width - $bank_x1}]]
 puts [format "  die                  %12.2f x %.2f um, aspect %.2f" $die_width $die_height $aspect]
@@ -183,47 +188,54 @@ foreach channel $horizontal_channels {
 }
 create_blockage -region [list $gap_x1 $bank_y0 $gap_x2 $bank_y1] -max_density $channel_density
 
-# pins by interface, each on its own edge
-set pin_regions [dict create \
-  left [format "left:%.2f-%.2f" $bank_y0 $bank_y1] \
-  top [format "top:%.2f-%.2f" [lindex $north_x 0] $north_x1] \
-  right "right:*" \
-  bottom [format "bottom:%.2f-%.2f" $bank_x0 $bank_x1]]
-set query_pins [ports_matching {q_data* q_valid q_ready}]
-foreach {side patterns} $pin_sides {
-  set names [ports_matching $patterns]
-  set names [lsearch -all -inline -not -exact $names clk_core]
-  foreach name $query_pins {
-    set names [lsearch -all -inline -not -exact $names $name]
+# The pins keep the places of the chip's abstract since Release 1.1, which the rules
+# below gave the first routed layout.
+set pin_file $::env(FLOW_DIR)/pins.tcl
+if {[file exists $pin_file]} {
+  source $pin_file
+} else {
+  # pins by interface, each on its own edge
+  set pin_regions [dict create \
+    left [format "left:%.2f-%.2f" $bank_y0 $bank_y1] \
+    top [format "top:%.2f-%.2f" [lindex $north_x 0] $north_x1] \
+    right "right:*" \
+    bottom [format "bottom:%.2f-%.2f" $bank_x0 $bank_x1]]
+  set query_pins [ports_matching {q_data* q_valid q_ready}]
+  foreach {side patterns} $pin_sides {
+    set names [ports_matching $patterns]
+    set names [lsearch -all -inline -not -exact $names clk_core]
+    foreach name $query_pins {
+      set names [lsearch -all -inline -not -exact $names $name]
+    }
+    set_io_pin_constraint -pin_names $names -region [dict get $pin_regions $side]
   }
-  set_io_pin_constraint -pin_names $names -region [dict get $pin_regions $side]
-}
 
-# Each queue macro stores one 32-bit word of the query, so that word's pins stand
-# in bit order over the macro's data inputs, which face north. The handshake pins
-# stand over the middle macro.
-foreach word {0 1 2} {
-  set inst [find_macro sky130_sram_1kbyte_1rw1r_32x256_8 "*u_queue\[$word\].*"]
-  set x0 [microns [[$inst getBBox] xMin]]
-  set names {}
-  for {set bit 0} {$bit < 32} {incr bit} {
-    lappend names "q_data\[[expr {32 * $word + $bit}]\]"
+  # Each queue macro stores one 32-bit word of the query, so that word's pins stand
+  # in bit order over the macro's data inputs, which face north. The handshake pins
+  # stand over the middle macro.
+  foreach word {0 1 2} {
+    set inst [find_macro sky130_sram_1kbyte_1rw1r_32x256_8 "*u_queue\[$word\].*"]
+    set x0 [microns [[$inst getBBox] xMin]]
+    set names {}
+    for {set bit 0} {$bit < 32} {incr bit} {
+      lappend names "q_data\[[expr {32 * $word + $bit}]\]"
+    }
+    set region [format "top:%.2f-%.2f" [expr {$x0 + $query_pin_span_x0}] [expr {$x0 + $query_pin_span_x1}]]
+    set_io_pin_constraint -pin_names $names -region $region
+    set_io_pin_constraint -pin_names $names -group -order
+    if {$word == 1} {
+      set_io_pin_constraint -pin_names {q_valid q_ready} -region $region
+    }
   }
-  set region [format "top:%.2f-%.2f" [expr {$x0 + $query_pin_span_x0}] [expr {$x0 + $query_pin_span_x1}]]
-  set_io_pin_constraint -pin_names $names -region $region
-  set_io_pin_constraint -pin_names $names -group -order
-  if {$word == 1} {
-    set_io_pin_constraint -pin_names {q_valid q_ready} -region $region
-  }
-}
 
-# clk_core in the middle of the north edge: from the corner, the trunk of
-# the largest tree was about 1 mm longer
-set north_middle [expr {([lindex $north_x 0] + $north_x1) / 2.0}]
-set_io_pin_constraint -pin_names [ports_matching clk_core] \
-  -region [format "top:%.2f-%.2f" [expr {$north_middle - 40.0}] [expr {$north_middle + 40.0}]]
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -corner_avoidance 20 \
-  -min_distance 2 -min_distance_in_tracks
+  # clk_core in the middle of the north edge: from the corner, the trunk of
+  # the largest tree was about 1 mm longer
+  set north_middle [expr {([lindex $north_x 0] + $north_x1) / 2.0}]
+  set_io_pin_constraint -pin_names [ports_matching clk_core] \
+    -region [format "top:%.2f-%.2f" [expr {$north_middle - 40.0}] [expr {$north_middle + 40.0}]]
+  place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -corner_avoidance 20 \
+    -min_distance 2 -min_distance_in_tracks
+}
 
 # scan flops in place of the plain ones, scan enable on every one
 swap_scan_flops [port_net scan_en]

@@ -45,6 +45,9 @@ set core_utilization 0.55
 # frozen RTL came to 1.274 times the synthesized area with the scan flops.
 set placement_growth 1.27
 set max_aspect_ratio 1.5
+# The outline of Releases 1.1 to 1.3 is kept, so that the chip's abstract keeps its
+# pins. The die sized from this netlist would be 7 um wider.
+set held_die_width 2120.14
 set core_margin {5.52 5.44}
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14

@@ -30,3 +30,18 @@ proc soft_blockage {x1 y1 x2 y2} {
   $blockage setSoft
   return $blockage
 }
+
+# a pin shape at a held place, corners in database units
+proc place_held_pin {name layer x1 y1 x2 y2} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "held pin $name is not a port of the design"
+  }
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] $x1 $y1 $x2 $y2
+  $bpin setPlacementStatus PLACED
+}

@@ -201,5 +201,9 @@ clean:
 
 -include mk/views.mk
 
-# the testbench on RTL with known faults
+# the testbench on RTL with known faults, and the spare cells of the layout
 include mk/bench_cases.mk
+include mk/spares.mk
+
+# a metal-only trial on the spare cells of the routed layout
+include mk/spare_trial.mk

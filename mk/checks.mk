@@ -23,7 +23,7 @@ CI_EQUIVALENCE_TARGET ?= equivalence
 
 # every step runs, and the first failures are named at the end
 CI_STEPS = signoff-sources check-cases-bench $(CI_FLOW_TARGET) signoff-early $(CI_EQUIVALENCE_TARGET) \
-           check-floorplan check-reset-states check-cases-placed check-routed check-antennas check-cases-routed-drc
+           check-floorplan check-spares check-cases-spares check-reset-states check-cases-placed check-routed check-antennas check-cases-routed-drc
 
 ci:
 	@failed=""; \
@@ -87,6 +87,7 @@ signoff-checks:
 	            check-cases-routed check-views check-cases-views check-cases-bench; do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
+	$(MAKE) --no-print-directory SPARES_DEF=$(ROUTED_DEF) check-spares || failed="$$failed check-spares"; \
 	if [ -n "$$failed" ]; then echo "signoff-checks: failed:$$failed"; exit 1; fi; \
 	echo "signoff-checks: every step passed"
 

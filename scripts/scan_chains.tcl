@@ -115,8 +115,9 @@ proc synchroniser_first_stage {inst} {
 proc trace_chains {count} {
   set block [ord::get_db_block]
   set ::chain_flops {}
+  # spare flops stay off the chains until a metal-only change uses them
   foreach inst [$block getInsts] {
-    if {[is_flop $inst]} {
+    if {[is_flop $inst] && ![string match spare_* [$inst getName]]} {
       dict set ::chain_flops [$inst getName] 0
     }
   }

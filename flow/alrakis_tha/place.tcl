@@ -49,6 +49,10 @@ set_dont_touch [get_cells $tree_insts]
 global_placement -incremental -density $place_density -timing_driven -routability_driven \
   -timing_driven_nets_percentage 20 -routability_max_density 0.85
 
+# spare cells on legal sites, held while legalization moves the rest
+place_spare_groups $spare_pitch $spare_cells $spare_tie_master $spare_tie_fanout $spare_rows $spare_reach \
+  $spare_clearance $macro_halo $mouth_depth
+
 # port buffers, then electrical repair
 estimate_parasitics -placement
 buffer_ports -inputs -outputs

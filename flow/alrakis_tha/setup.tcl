@@ -90,3 +90,30 @@ set supply_pin_length 4.0
 set place_density 0.62
 set conb_padding 1
 set scan_chain_count 8
+
+# spare cells
+set spare_pitch 150
+# Two flops a group are 0.9% of the cell area at this pitch, so the gates take the
+# smallest drive of their footprint.
+set spare_cells {
+  inv   sky130_fd_sc_hd__inv_2    2
+  nand2 sky130_fd_sc_hd__nand2_1  2
+  nor2  sky130_fd_sc_hd__nor2_1   2
+  and2  sky130_fd_sc_hd__and2_1   1
+  or2   sky130_fd_sc_hd__or2_2    1
+  xor2  sky130_fd_sc_hd__xor2_1   1
+  mux2  sky130_fd_sc_hd__mux2_2   1
+  a21oi sky130_fd_sc_hd__a21oi_1  1
+  o21ai sky130_fd_sc_hd__o21ai_1  1
+  buf   sky130_fd_sc_hd__buf_4    1
+  flop  sky130_fd_sc_hd__sdfrtp_1 2
+}
+set spare_tie_master sky130_fd_sc_hd__conb_1
+# One tie cell drives the whole group: its LO pin takes 1.79 pF, and the group's
+# inputs load it with less than 0.1 pF.
+set spare_tie_fanout 40
+set spare_rows 4
+# a group reaches 100 um, less what legalization may move the cells around it
+set spare_reach 90
+# distance of the groups from the channel mouths
+set spare_clearance 10

@@ -52,6 +52,10 @@ proc signoff_parasitics {prefix} {
   file delete $def
   read_spef -corner ss ${prefix}_ss.spef
   read_spef -corner ff ${prefix}_ff.spef
+  # The port budgets count from a register at the mean clock arrival, which the trims
+  # and repeaters of this stage move. Read once at the start, they left an input 0.09 ns
+  # better off than sign-off read it, so they are chosen again on each extraction.
+  read_sdc $::sdc_file
 }
 
 # Pins over their slew or capacitance limit at ss. Sign-off judges the nets that the
@@ -87,12 +91,35 @@ proc clock_slew_misses {aim} {
   dict values $drivers
 }
 
+# Loads of a clock net on the side of its slowest pin, along the axis on which that pin
+# lies furthest from the driver
+proc far_side_loads {driver loads} {
+  set slowest ""
+  set worst 0.0
+  foreach iterm $loads {
+    set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+    if {$slowest eq "" || $slew > $worst} {
+      set slowest $iterm
+      set worst $slew
+    }
+  }
+  lassign [flop_location $driver] x0 y0
+  lassign [flop_location [$slowest getInst]] x1 y1
+  set axis [expr {abs($x1 - $x0) > abs($y1 - $y0) ? 0 : 1}]
+  set origin [expr {$axis ? $y0 : $x0}]
+  set side [expr {($axis ? $y1 : $x1) > $origin ? 1 : -1}]
+  lmap iterm $loads {
+    set position [lindex [flop_location [$iterm getInst]] $axis]
+    expr {($position - $origin) * $side > 0 ? $iterm : [continue]}
+  }
+}
+
 # A clock driver below the largest clock buffer takes that. The net below a root buffer,
 # which the builder places at the clock pin, can run a millimetre to the first branches,
 # and takes a repeater for all its loads part way along, so every sink of the clock gains
 # the same delay. Doubling the root buffer or routing its net at twice the width and
-# spacing made the far end slower. Other nets are listed and left. Returns the nets to
-# route again.
+# spacing made the far end slower. A net further down takes a repeater for its far
+# side. Returns the nets to route again.
 proc mend_clock_slew {nets} {
   set largest sky130_fd_sc_hd__clkbuf_16
   set changed {}
@@ -107,11 +134,16 @@ proc mend_clock_slew {nets} {
     }
     set input_net [[$driver findITerm A] getNet]
     set feeder [lindex [lmap iterm [$input_net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-    if {$feeder eq "" || ![string match *_clock_mux.u_mux [[$feeder getInst] getName]]} {
-      puts "eco: clock net [$net getName] behind $master is not below a root buffer, left as it is"
-      continue
-    }
     set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {$feeder eq "" || ![string match *_clock_mux.u_mux [[$feeder getInst] getName]]} {
+      # A branch net of the builder's tree takes a repeater for the loads on the side
+      # of its slowest pin only, so the other branches keep their delay.
+      set loads [far_side_loads $driver $loads]
+      if {[llength $loads] == 0} {
+        puts "eco: clock net [$net getName] behind $master has no loads beyond its driver, left as it is"
+        continue
+      }
+    }
     set x_mean [expr {[tcl::mathop::+ {*}[lmap iterm $loads {lindex [flop_location [$iterm getInst]] 0}]] / [llength $loads]}]
     set y_mean [expr {[tcl::mathop::+ {*}[lmap iterm $loads {lindex [flop_location [$iterm getInst]] 1}]] / [llength $loads]}]
     lassign [flop_location $driver] x0 y0
@@ -288,14 +320,26 @@ report_clocks "with the taps trimmed"
 
 # Scheduled clock pins are trimmed on the routed parasitics, where the offsets drift by
 # up to 0.25 ns from the tree stage. The delay cell in front of each pin takes the size
-# whose arrival on these parasitics lies nearest the plan.
+# whose arrival on these parasitics lies nearest the plan, and a size that passes the end
+# of the insertion window less a margin is taken only where none stays inside. The bank
+# clk1 pins are planned 0.5 ns after the mean, within 0.05 ns of that end. The clock
+# delay cells alone step by up to 0.33 ns there, which moved one of them from 0.19 ns
+# early to 4.28 ns, so the delay gates fill the steps.
 set trim_tolerance 0.03
+set offset_tolerance 0.15
+set trim_latest [expr {4.2 - 0.02}]
+set second_trim_cells {
+  sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
+  sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__clkdlybuf4s15_1
+}
 set trim_cells {
   sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
   sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s15_2
   sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s18_2
   sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s25_2
   sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s50_2
+  sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__dlygate4sd2_1 sky130_fd_sc_hd__dlygate4sd3_1
+  sky130_fd_sc_hd__dlymetal6s2s_1 sky130_fd_sc_hd__dlymetal6s4s_1 sky130_fd_sc_hd__dlymetal6s6s_1
 }
 
 
@@ -316,15 +360,50 @@ foreach clock $clocks {
     unset_dont_touch $driver
     set best [get_property $driver ref_name]
     set best_error $error
+    set best_late [expr {$target + $error > $trim_latest}]
+    set trials {}
     foreach cell $trim_cells {
       replace_cell $driver $cell
       set trial [expr {[clock_arrival $pin $clock] - $target}]
-      if {abs($trial) < abs($best_error)} {
+      lappend trials [format "%s %+.3f" [string map {sky130_fd_sc_hd__ ""} $cell] $trial]
+      set late [expr {$target + $trial > $trim_latest}]
+      if {$late < $best_late || ($late == $best_late && abs($trial) < abs($best_error))} {
         set best $cell
         set best_error $trial
+        set best_late $late
       }
     }
     replace_cell $driver $best
+        # Where no size lands within the tolerance and the window, a second delay cell goes
+    # in front of the first, and the pair takes the sizes that land nearest the plan.
+    if {abs($best_error) > $offset_tolerance - $trim_tolerance || $best_late} {
+      puts "eco: [get_full_name $pin] sizes tried: [join $trials {, }]"
+      set input_pin [get_pins [get_full_name $driver]/A]
+      set second [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_1 -load_pins $input_pin \
+        -buffer_name [get_full_name $driver]_second -net_name [get_full_name $driver]_second]
+      set db_second [[ord::get_db_block] findInst [get_full_name $second]]
+      [[$db_second findITerm X] getNet] setSigType CLOCK
+      set best_pair [list sky130_fd_sc_hd__clkbuf_1 $best]
+      foreach front $second_trim_cells {
+        replace_cell $second $front
+        foreach cell $trim_cells {
+          replace_cell $driver $cell
+          set trial [expr {[clock_arrival $pin $clock] - $target}]
+          set late [expr {$target + $trial > $trim_latest}]
+          if {$late < $best_late || ($late == $best_late && abs($trial) < abs($best_error))} {
+            set best_pair [list $front $cell]
+            set best_error $trial
+            set best_late $late
+          }
+        }
+      }
+      lassign $best_pair front best
+      replace_cell $second $front
+      replace_cell $driver $best
+      set_dont_touch $second
+      lappend trimmed_cells [get_full_name $second]
+      set best "$front and $best"
+    }
     set_dont_touch $driver
     lappend trimmed_cells [get_full_name $driver]
     puts [format "eco: %s from %+.3f to %+.3f ns off plan with %s" [get_full_name $pin] $error $best_error $best]

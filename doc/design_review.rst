@@ -15,7 +15,10 @@ the tree, and had two independent reviews of the same kind; they gave the
 cases K1 to K9, and the cases C1 to C6 apply again. The clock tree of the
 recovery attempts (run record Clock power recovery) had one independent
 review of the same kind, which gave the cases P1 to P4. The case E1 is a fault of the cut rule
-of Release 1.2, which the ECO of Release 1.3 fixes. The fix is in the plan and the
+of Release 1.2, which the ECO of Release 1.3 fixes. The changes of Release 2.0
+(spare cells, the outline and pins held, and the copy of ``run`` for
+``q_ready``) had one independent review of the same kind, which gave the
+cases B1 to B12. The fix is in the plan and the
 Specification, and the last column names the testbench run (``+test=NAME``)
 or the flow run that covers it. No requirement was eased.
 
@@ -412,7 +415,110 @@ or the flow run that covers it. No requirement was eased.
      - As of Release 1.3 a hit is a candidate when chi <= ``CUT``, and the
        resolver counts a place only where a hit is present. Made as an ECO
        on the routed database of Release 1.2 (run record Inclusive cut
-       ECO).
-     - ``inclusive_cut`` of the patched bench, which fails on the Release 1.2
+       ECO), and in the RTL from Release 2.0.
+     - ``inclusive_cut``, which fails on the Release 1.2
        RTL in all six cases and on an RTL that scores the absent hit under
-       an inclusive compare in ``half_pair`` (``make check-cases-eco-bench``)
+       an inclusive compare in ``half_pair`` (``make check-cases-bench``)
+   * - B1
+     - The plan said that ``run`` comes from the second stage of the
+       synchroniser. Read so, ``q_ready`` and its copy rise on the second
+       edge after the reset pin rises, one edge before the third stage
+       releases the logic, and a query taken on the third edge is lost.
+     - serious
+     - A fault of the plan's wording: ``run`` is the AND of the second and
+       third stages, so it rises on the edge that releases the logic, and
+       ``q_ready`` is also gated by a register that the logic reset holds
+       low. The Specification now says so.
+     - ``reset_core`` (a query in the first cycle after the reset ends)
+   * - B2
+     - With the outline held, the logic fills 55.3% of the rows at placement
+       and the spare cells take 1.1 points more, 56.4% in all, over the 55%
+       target by more than the floorplan check's point.
+     - serious
+     - None within the locked outline goal and the held pins: a die sized
+       for the spares as well would be 20 um wider (5.27 mm\ :sup:`2`),
+       and one that brought the total within a point would move the 132
+       pins of the east edge. The floorplan check judges the logic, whose
+       die it sizes, and reports the total. Listed as open.
+     - ``check-floorplan``
+   * - B3
+     - A spare flip-flop has its reset, data and clock tied low, so cutting
+       only the clock's tie gives a flop stuck at 0. The nearest leaf net may
+       be a gated leaf or the scheduled ``clk1`` net of a bank, whose 0.5 ns
+       offset would break the skew of an unscheduled register.
+     - medium
+     - The procedure in the Integration notes (Spare cells) cuts the ties of
+       ``CLK``, ``RESET_B`` and ``D``, takes the reset from the domain's reset
+       tree and the clock from an ungated, unscheduled leaf, and times the
+       change. ``SCE`` and ``SCD`` stay tied, so the flop stays off the chains.
+     - metal-only trial (gates only)
+   * - B4
+     - After a shift that leaves ones in the first two synchroniser stages,
+       ``test_mode`` falling with the reset pin low makes ``run`` high until
+       the next edge, while the third stage still holds the logic in reset.
+     - medium
+     - None: the tester keeps the reset pins low for three clock edges after
+       ``test_mode`` falls, as for any exit from test. Not caused by the
+       copy, which follows ``run``.
+     - not tested; the bench does not run ``test_mode``
+   * - B5
+     - The naming example ``spare_x07_y05_nand2_1`` read as a cell name
+       (``nand2_1``), so both NAND2 of a group would take the same name.
+     - medium
+     - A fault of the wording: the name holds the function and an index
+       (``nand2_0``, ``nand2_1``). The Specification now says so.
+     - ``check-spares`` (groups whole)
+   * - B6
+     - The requirements ask for no spare cells, and every cell is to serve
+       the function.
+     - medium
+     - The spares serve the block's later function: a fix found after the
+       base layers are made can be made in metal only. They are listed as
+       spares in every count and kept out of the function's checks.
+     - ``check-spares``
+   * - B7
+     - Spare flip-flops are in no chain, against full scan, and the spare
+       buffers could be counted as hold cells.
+     - minor
+     - The scan check leaves ``spare_`` cells out, and the hold-cell check
+       counts only the repair's hold cells and delay cells.
+     - ``check-floorplan`` (scan coverage), ``check-hold-buffers``
+   * - B8
+     - Made in tile order, a moved group may be placed where a later group
+       at its tile's middle would have served, and "within 75 um of a group"
+       was not defined for a group 50 um long.
+     - minor
+     - Groups at their tiles' middles are made first, and the distance is to
+       the group's outline. The Specification now says so.
+     - ``check-spares`` (reach)
+   * - B9
+     - "The smallest drive of their footprint" does not hold for ``inv_2``,
+       ``or2_2`` and ``mux2_2``, and ``buf_4`` is not the smallest buffer.
+     - minor
+     - Wording fixed: the smallest cell of each function at the strongest
+       drive of its footprint, and a ``buf_4`` to drive a long net.
+     - none needed
+   * - B10
+     - Groups stand in the north-east strip and corner, which hold no logic
+       by plan.
+     - minor
+     - None: repair buffers stand in the strip beside the last queue macro
+       (ten on the placed layout), and the groups there keep them within
+       reach.
+     - ``check-spares`` (reach)
+   * - B11
+     - Synthesis could merge the copy mux with the mux of ``run``, and a
+       copy beside the synchroniser may not shorten the path to the pin.
+     - minor
+     - Kit cells are not merged: the synthesized netlist holds
+       ``u_core_reset.u_port_copy.u_run_port_mux``. The views check at
+       every port is the measure of the fix.
+     - ``check-views``
+   * - B12
+     - A reset pin that falls in the first stage's setup window may be
+       seen one edge later, so "within two rising edges" of the Interface
+       cannot be assured.
+     - minor
+     - None: older than this release, and the bench drives the pins away
+       from the clock edges.
+     - not tested

@@ -390,6 +390,53 @@ The memories are not tested by scan. Only shift is constrained. A capture
 cycle (``test_mode`` at 1 and ``scan_en`` at 0) is not timed by the block's
 constraints.
 
+After shift, hold the reset pins low for three edges of each clock once
+``test_mode`` has fallen. The synchronisers are on the chains, so a shift can
+leave their first stages at 1, and ``run`` then stays high until the next edge
+while the third stage still holds the logic in reset (Design review, B4).
+
+Spare cells
+-----------
+
+The standard-cell area holds 151 groups of spare cells, 2,416 cells and
+20,971 um\ :sup:`2` in all (2.0% of the standard cells), for fixes that are
+made in metal only. Each group holds two inverters, two NAND2, two NOR2, one
+AND2, OR2, XOR2, MUX2, AOI21, OAI21 and ``buf_4``, two ``sdfrtp_1``
+flip-flops and one ``conb_1`` tie cell (Specification, Spare cells). The groups
+stand on a grid of 15 x 17 tiles of 140.6 x 144.2 um, one a tile where the
+tile holds rows, so every placed cell lies within 75 um in x and in y of a
+group where the middle of its tile holds one, and within 100 um elsewhere.
+
+.. image:: spares.png
+   :width: 400
+   :alt: spare groups, in red, on the tile grid over the placed layout
+
+Every input of a group is tied low to the ``LO`` output of the group's tie
+cell, and no output is connected. The cells are named
+``spare_x<column>_y<row>_<function>_<index>`` and the tie net
+``spare_x<column>_y<row>_tie_0_lo``. They are fixed in place, and no repair
+step of the flow sizes, moves or buffers them. A change that uses them
+keeps every cell, its place and the fill, so the base layers (diffusion,
+poly, ``licon`` and ``li1``) stay as they are. It changes ``mcon``, met1 to
+met4 and the vias between them on the nets it touches, and the router may
+move the wires of neighbouring nets. met5 carries only the supply grid.
+
+To use a spare gate, its input pins are cut from the tie net, which takes the
+tie net's wire off those pins, and routed to their new drivers, and its output
+is routed to its new loads. An unused input keeps its tie. Run record
+Metal-only trial on the spare cells shows the procedure on a pair of
+inverters.
+
+A spare flip-flop needs more. Its clock, reset and data pins are tied low, so
+its clock and reset ties and its data tie must all be cut. ``RESET_B`` goes to
+a leaf of its domain's reset tree, or to the tie cell's ``HI`` output where the
+flop needs no reset. ``CLK`` goes to an ungated leaf net of its domain that is
+not a scheduled one, such as the bank ``clk1`` nets, and the change must time
+the new sink against the insertion window and the skew. ``SCE`` and ``SCD``
+stay tied, so the flop stays off the scan chains. The clocks were tied rather
+than hung on the trees so that the clock schedule and the clock power of the
+logic carry nothing for the spares.
+
 Power
 -----
 

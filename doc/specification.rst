@@ -63,8 +63,13 @@ Clocks and resets
        each functional tree
 
 Each domain has a reset synchroniser of three stages that takes the reset pin
-as data, so reset is asserted and released on clock edges. The second stage
-gives ``run``, which falls one edge before the third stage resets the logic.
+as data, so reset is asserted and released on clock edges. ``run`` is the AND
+of the second and third stages, so it falls one edge before the third stage
+resets the logic, and rises on the edge that releases it. In the core domain
+a second copy of ``run``, from its own mux beside the synchroniser, gates
+``q_ready`` alone, so that the port's output budget does not wait for the
+fan-out of ``run`` across the die. The copy switches on the same edges as
+``run``.
 The pointers of every FIFO between two domains advance only while their side
 runs. They have no reset of their own and are cleared synchronously while
 their side is stopped and the other side's reset, synchronised into this
@@ -288,7 +293,8 @@ Test structures
 ---------------
 
 Full scan with eight chains, each within one clock tree: chain 0 on
-``clk_fe``, chain 1 on ``clk_ro``, chains 2 to 7 on ``clk_core``. No chain
+``clk_fe``, chain 1 on ``clk_ro``, chains 2 to 7 on ``clk_core``. The spare
+flip-flops (Spare cells) stay off the chains until a change uses them. No chain
 ends on the first stage of a synchroniser. Clock gates are
 ``sky130_fd_sc_hd__sdlclkp`` cells with the scan enable on ``SCE``. They gate
 the FIFO storage words, the context registers, the lane stages, the result
@@ -379,13 +385,100 @@ East region
    result FIFOs, with the ``clk_ro`` logic beside the east pins.
 
 Signals use met1 to met4 only, and no signal crosses a macro. The macros take
-3.04 mm\ :sup:`2`. The die is sized from the synthesised cell area so that
+3.04 mm\ :sup:`2`. The die was sized from the synthesised cell area so that
 standard cells, taps included, fill 55% of the core area outside the macros
 and their halos at placement, with an aspect ratio of at most 1.5. Repair at
 placement adds buffers and upsizes cells, so the synthesised area with the scan
 flops is scaled by 1.27, the growth measured at placement of the frozen RTL.
 The result is a die of 2,120.1 x 2,461.6 um (5.22 mm\ :sup:`2`) at 54.9%
 utilization (run record Outline at 55% utilization).
+
+From Release 2.0 the outline and every signal pin are held where Releases 1.1
+to 1.3 had them, so that the chip's abstract keeps its pins. The pins are
+placed from a list made from the routed layout of Release 1.3, and the rules
+above stay in the floorplan script for a block without that list. Sized from
+the netlist of Release 2.0, the die would be 7 um wider. Held, the logic fills
+55.3% of the rows at placement, and the spare cells take 1.1 points more.
+
+Spare cells
+-----------
+
+Groups of spare cells stand on a grid of tiles at most 150 um apart over the
+core, so that a metal-only change finds gates within reach of any cell. The
+core of 2,109.1 x 2,450.7 um takes 15 columns of 140.6 um and 17 rows of
+144.2 um. A group stands at the middle of its tile where the rows are free
+there. Where the middle falls in a macro, its halo or the mouth of a channel,
+the group takes the nearest free place in the tile, and it is left out where
+the free rows of the tile are already within 90 um of another group. In the
+narrow strips beside the macros a group takes twice or four times as many
+rows at half or a quarter of the width.
+
+Every placed cell must lie within 75 um in x and in y of the outline of a
+group where its tile's middle holds one, and within 100 um elsewhere. Groups at
+the middles of their tiles are made first, so that a moved group is left out
+only where those already reach its tile. The channels between
+the macros hold logic, so groups stand in them, but never in a halo or within
+10 um of a channel's mouth, which routing needs.
+
+.. list-table:: Cells of a group
+   :header-rows: 1
+
+   * - function
+     - cell
+     - count
+   * - inverter
+     - ``inv_2``
+     - 2
+   * - NAND2, NOR2
+     - ``nand2_1``, ``nor2_1``
+     - 2 each
+   * - AND2, OR2, XOR2
+     - ``and2_1``, ``or2_2``, ``xor2_1``
+     - 1 each
+   * - MUX2
+     - ``mux2_2``
+     - 1
+   * - AOI21, OAI21
+     - ``a21oi_1``, ``o21ai_1``
+     - 1 each
+   * - buffer
+     - ``buf_4``
+     - 1
+   * - flip-flop, scan with asynchronous reset
+     - ``sdfrtp_1``
+     - 2
+   * - tie
+     - ``conb_1``
+     - 1
+
+A group takes 135.1 um\ :sup:`2` of cells and 3.8 um\ :sup:`2` of tie cell,
+of which the two flip-flops are 62.6 um\ :sup:`2`. About 150 groups fill the
+tiles that hold rows, so the spares take about 2.1% of the standard-cell
+area. The aim of 1% cannot be met at this pitch with two flip-flops a group,
+since these alone take 0.9%. For the same reason each gate takes the
+smallest cell of its function, at the strongest drive of that footprint
+(``inv_2``, ``or2_2`` and ``mux2_2`` have the footprint of their ``_1``
+cells). The buffer is a ``buf_4``, so that a change can drive a long net.
+
+Every input of a group, the flip-flops' clock, data, scan and reset pins
+included, is tied low to the group's ``LO`` tie output, and no output is
+connected. The tie pin may drive 1.79 pF and a group loads it with less than
+0.1 pF. The flip-flops' clocks are tied rather than joined to the nearest leaf
+of the tree. The trees then carry no load for them and the clock schedule and
+clock power are those of the logic alone. The cost is borne by a change that
+uses a spare flip-flop: it must cut the tie of the clock pin and route that
+pin to a leaf net of its domain, with a clock arrival that the change must
+time.
+
+Spares are created after global placement, fixed in place (FIRM), and named
+``spare_`` with their tile, their function and an index
+(``spare_x07_y05_nand2_1`` is the second NAND2 of the group in column 7, row
+5). Their
+gates, tie cells and tie nets are kept from every repair and resizing step
+by dont_touch. The flip-flops are not, since the clock tree builder stops on
+such a flip-flop, but their tied inputs keep them out of every timing path,
+every tree and the scan chains, which are stitched before the spares are
+made.
 
 Power grid
 ----------

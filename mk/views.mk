@@ -56,3 +56,16 @@ check-mode-sdc: $(MACRO_LIBS) $(MACRO_LEFS)
 # each view check fails on its bad inputs
 check-cases-views: $(MACRO_LIBS) $(MACRO_LEFS)
 	$(STAGE_ENV) HANDOFF_DIR=$(VIEWS) ODB=$(VIEWS_ODB) PNR_RUN="$(PNR_RUN)" PYTHON_EXE=$(PYTHON_EXE) scripts/run_cases.sh views
+
+# The hand-off views against those of another release, built from its commit into
+# REFERENCE_VIEWS: the abstract, and each timing arc that moved.
+.PHONY: view-diff
+
+view-diff: views
+	@test -n "$(REFERENCE_VIEWS)" || { echo "view-diff: set REFERENCE_VIEWS to the other release's hand-off folder"; exit 1; }
+	@if cmp -s $(REFERENCE_VIEWS)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).lef; then echo "LEF: equal to the reference"; \
+	else echo "LEF: differs from the reference"; diff $(REFERENCE_VIEWS)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).lef | head -20; fi
+	@for corner in $(VIEW_CORNERS); do \
+	  echo "Liberty $$corner:"; \
+	  python3 scripts/compare_liberty.py $(REFERENCE_VIEWS)/$(DESIGN)_$$corner.lib $(HANDOFF)/$(DESIGN)_$$corner.lib; \
+	done

@@ -63,8 +63,7 @@ check-cases-views: $(MACRO_LIBS) $(MACRO_LEFS)
 
 view-diff: views
 	@test -n "$(REFERENCE_VIEWS)" || { echo "view-diff: set REFERENCE_VIEWS to the other release's hand-off folder"; exit 1; }
-	@if cmp -s $(REFERENCE_VIEWS)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).lef; then echo "LEF: equal to the reference"; \
-	else echo "LEF: differs from the reference"; diff $(REFERENCE_VIEWS)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).lef | head -20; fi
+	@echo "LEF:"; python3 scripts/compare_lef_pins.py $(REFERENCE_VIEWS)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).lef
 	@for corner in $(VIEW_CORNERS); do \
 	  echo "Liberty $$corner:"; \
 	  python3 scripts/compare_liberty.py $(REFERENCE_VIEWS)/$(DESIGN)_$$corner.lib $(HANDOFF)/$(DESIGN)_$$corner.lib; \

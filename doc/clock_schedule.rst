@@ -193,7 +193,19 @@ taps again on sign-off's parasitics: a tap later than the latest that any tap
 reaches without trim cells loses trim cells, nearest first, and a tap whose
 earliest register lies before 3.3 ns, or more than 0.5 ns before the latest
 register, takes up to three delay cells. The memory clock pins are then
-trimmed to the mean and the schedule.
+trimmed to the mean and the schedule. Each trim takes the delay cell or delay
+gate whose arrival lies nearest the plan and inside the window less 0.02 ns,
+and a second cell in front of it where no single cell lands within the
+tolerance. In Release 2.0 the mean of the core registers came 0.07 ns later
+than in 1.2, which leaves the bank ``clk1`` plan 0.04 ns from the window's end,
+and ``u_bank[0].u_bank.u_sram_first.u_macro/clk1`` took such a pair (run
+record Release 2.0 closure).
+
+A branch net of the builder's ``clk_fe`` and ``clk_ro`` trees whose far pins
+pass 0.49 ns of slew on sign-off's parasitics takes a repeater for the loads
+on the side of its slowest pin. In Release 2.0 one branch of the west strip,
+1.4 mm long, took one for four of its five leaf buffers, which widened the
+``clk_fe`` skew from 0.265 to 0.591 ns.
 
 Every arrival in this document, and in the project's clock check, is the
 insertion delay without the on-chip variation derates: the mean of the early
@@ -204,7 +216,15 @@ in Release 1.2, reach up to 4.38 ns late (4.27 ns in Release 1.1).
 Realized offsets
 ----------------
 
-The figures are at ss on sign-off's parasitics of the routed layout, as the
+On Release 2.0 (``make signoff`` on a clean checkout of commit ``006bd31``)
+the project's clock check reads ``clk_core`` registers at 3.285 to 3.848 ns
+(mean 3.657 ns, skew 0.563 ns), the memory clock pins at 3.615 to 4.160 ns,
+``clk_fe`` at 3.547 to 4.138 ns (skew 0.591 ns) and ``clk_ro`` at 3.562 to
+3.611 ns (skew 0.049 ns). The worst bank ``clk1`` pin,
+``u_bank[2].u_bank.u_sram_first.u_macro/clk1``, lies 0.041 ns from plan.
+The table below is that of Release 1.2.
+
+The figures below are at ss on sign-off's parasitics of the routed layout, as the
 ECO stage extracts them (``build/alrakis_tha/reports/5_1_eco.clock.rpt``), on
 the build of the Release 1.2 sign-off (commit ``979d7f2``). The offset counts
 from the mean of the unscheduled ``clk_core`` registers, 3.590 ns. The

@@ -9,8 +9,45 @@ supplies, and the constraints of the functional and shift modes.
 
 Figures below come from ``make signoff`` on a clean checkout of commit
 ``979d7f2``, Release 1.2 (run record Release 1.2 sign-off), unless another run
-is named.
+or release is named.
 The block's open items are listed in the README and in ``signoff/pending``.
+
+Release 2.0
+-----------
+
+Release 2.0 is a new base, laid out again from the RTL: the inclusive cut of
+Release 1.3 is in the RTL, spare cells stand over the standard-cell area
+(Spare cells), and ``q_ready`` is gated by its own copy of the core ``run``
+signal. The outline and every signal pin are those of Release 1.3, so the
+chip's floorplan and routing to the block stay as they are. Its views are
+built by ``make handoff`` as before, and ``make view-diff`` compares them
+with another release's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - against Release 1.3
+   * - abstract LEF
+     - the outline, the 391 pins (shape, layer, direction and use) and the
+       obstructions equal; the antenna figures of 328 pins differ, since the
+       routing behind them is new
+   * - Liberty, each corner
+     - written on a new layout, so every arc moved. At ss 732 of the 1,550
+       tables moved by more than 0.1 ns at their lightest index point (469
+       at tt, 263 at ff). The largest: the clock-to-output delay of
+       ``q_ready``, 1.0 to 1.5 ns shorter at ss, since the path no longer
+       runs through the fan-out of ``run``; the setup constraint of
+       ``rst_core_n``, 2.6 ns lower at ss, since the first synchroniser
+       stage stands nearer its pin; the ``clk_fe`` inputs, up to 1.0 ns
+       either way, since the placement and the ``clk_fe`` leaves (one of
+       them behind a new repeater) moved; the ``scan_out`` arcs, up to
+       1.8 ns later, since the ends of the chains stand elsewhere. The area
+       grew by 28,557 um\ :sup:`2`, with the spares and the new netlist.
+   * - SDC of each mode
+     - the same budgets, with reference registers chosen on the new layout
+   * - GDS, DEF, netlists, parasitics
+     - the new layout
 
 Release 1.3
 -----------
@@ -20,10 +57,9 @@ database of Release 1.2: a hit is a candidate when chi <= ``CUT``, so the
 reset cut accepts every stored hit (Interface, Chi-square). Ports, pins, the
 outline, the placement of every cell of Release 1.2 and the clock trees are
 unchanged, and the block's port timing is unchanged within a few
-picoseconds, with one exception in the shift path. Its views stand in
-``build/alrakis_tha_inclusive_cut/handoff`` under the same names, and ``make
-eco-handoff`` builds them (``make eco-view-diff`` compares them with those
-of Release 1.2).
+picoseconds, with one exception in the shift path. Its views are
+rebuilt from commit ``80654a8`` by ``make eco-handoff``, in
+``build/alrakis_tha_inclusive_cut/handoff`` under the same names.
 
 .. list-table::
    :header-rows: 1
@@ -263,14 +299,16 @@ on outputs, and for hold the other way round. ``make check-views`` compares
 every view with the flat block in this way and fails on a port slack that
 differs by more than 0.05 ns.
 
-At ss the views check reads at least +0.028 ns of setup at every port of
-the flat block of Release 1.2 (``q_ready`` the worst; +0.451 ns on the
-Release 1.1 layout), and each view agrees with it within 7 ps. Sign-off's
+At ss the views check reads at least +0.352 ns (``scan_out[6]``) of setup at every port of
+the flat block of Release 2.0, with ``q_ready`` at +0.922 ns, and each view
+agrees with it within 8 ps. In Releases 1.2 and 1.3 the worst port
+was ``q_ready`` at +0.028 ns, for the cause below. Sign-off's
 output checks read more than this rule, because they take the reference
 register's late clock arrival for the required time where this rule takes
 the early one (run record Hand-off parasitics from sign-off's extraction).
 
-The margin of ``q_ready`` fell because of two hold cells on its port net.
+In Releases 1.2 and 1.3 the margin of ``q_ready`` had fallen because of two
+hold cells on its port net.
 The path starts at the core reset synchroniser's last stage, whose clock
 arrives at 3.748 ns, and runs through the reset fan-out, the output gate, the
 port buffer and the cells ``hold61462`` (``clkbuf_1``, 0.143 ns) and
@@ -287,8 +325,11 @@ Release 1.1. The reference register's early arrival moved about 0.08 ns
 later, in the port's favour. The remaining 0.06 ns was not split between the
 launch clock and the data path, since the Release 1.1 database was not
 rebuilt for this. Read the same way with the cells taken out, the hold
-check of the port at ff keeps +0.175 ns. The design of Release 1.2 is
-left as it is, and sign-off reads +0.387 ns at this port.
+check of the port at ff keeps +0.175 ns. Sign-off read +0.387 ns at this
+port. From Release 2.0 the output gate of ``q_ready`` takes its own copy of
+``run`` from a mux beside the synchroniser, so the path no longer runs through
+the fan-out of ``run``, and the port keeps +0.922 ns under the same budget,
+whatever the hold repair puts on its net.
 
 Each reset input is timed at the chip as an input with 0 ns input delay
 against its own clock, and with no hold check. This stands for the block's
@@ -508,10 +549,9 @@ Rebuilding the views
      - checks the LEF against the routed DEF and the GDS (outline, pins, edges,
        layers, obstructions), each Liberty view against the flat block at ss,
        tt and ff, and each mode's constraints on the delivered netlist
-   * - ``make eco-handoff``
-     - the same views of the Release 1.3 layout, in
-       ``build/alrakis_tha_inclusive_cut/handoff``, which ``make eco-signoff``
-       also checks in this way
+   * - ``make view-diff REFERENCE_VIEWS=DIR``
+     - compares the LEF and each Liberty view with those of another release
+       in ``DIR``, arc by arc
 
 ``make views`` and ``make handoff`` first rebuild any stage of the flow whose
 inputs have changed. ``make check-views`` builds nothing and reads the files of

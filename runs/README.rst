@@ -228,3 +228,57 @@ holds the figures of the last whole sign-off run, written by its
      - 0
      - 0 router, 0 sign-off
      - 1.091 mm2
+   * - 22 spare cells placed
+     - ``fcbe7c9``
+     - placement, global-route estimate
+     - +1.024 ns at placement, +0.28 ns at the estimate
+     - 0
+     - not timed
+     - not read
+     - not routed
+     - 1.037 mm2 with 0.021 mm2 of spares
+   * - 23 release 2.0 closure, first layout
+     - ``fcbe7c9``
+     - ECO stage, sign-off's timing groups; not taken
+     - +0.095 ns
+     - 0
+     - +0.046 ns
+     - 0
+     - 0 router
+     - not measured
+   * - 23 release 2.0 closure, second layout
+     - working tree before ``5985c2c``
+     - ECO stage, sign-off's timing groups; not taken
+     - +0.092 ns
+     - 0
+     - -0.003 ns
+     - 0
+     - 0 router
+     - not measured
+   * - 23 release 2.0 closure, third layout
+     - ``5985c2c``
+     - ECO stage, sign-off's timing groups; taken for Release 2.0
+     - +0.105 ns
+     - 0
+     - +0.081 ns
+     - 0
+     - 0 router
+     - 1.116 mm2
+   * - 24 metal-only trial on the spare cells
+     - ``fb619bd``
+     - metal-only ECO on the routed database, sign-off's frozen and equiv groups
+     - not timed by sign-off (+4.406 ns through the changed net, flow's estimate)
+     - not read
+     - not read
+     - 0
+     - 0 router
+     - unchanged
+   * - 25 release 2.0 sign-off
+     - ``fb619bd``, then ``006bd31``
+     - clean-checkout ``make signoff`` (record failed on the figures of 1.3), record renewed, ``make signoff`` and ``--release``, SIGNOFF PASS
+     - +0.105 ns
+     - 0
+     - +0.081 ns
+     - 0
+     - 0 router, 0 sign-off
+     - 1.119 mm2

@@ -8,6 +8,7 @@
     "rtl/tha_reset_sync.sv",
     "rtl/tha_sram_512x32.sv",
     "rtl/tha_sram_256x32.sv",
+    "rtl/tha_fifo_clear.sv",
     "rtl/tha_async_fifo.sv",
     "rtl/tha_context.sv",
     "rtl/tha_arbiter.sv",

@@ -137,6 +137,8 @@ module alrakis_tha #(
   logic [95:0] head_query;
   logic [1:0]  head_upper;
   logic        head_pop;
+  logic        head_leave;
+  logic        head_stale;
 
   tha_query_queue u_query_queue (
     .clk           (core_clk),
@@ -152,7 +154,9 @@ module alrakis_tha #(
     .head_valid    (head_valid),
     .head_query    (head_query),
     .head_upper    (head_upper),
-    .head_pop      (head_pop)
+    .head_pop      (head_pop),
+    .head_leave    (head_leave),
+    .head_stale    (head_stale)
   );
 
   // lookup
@@ -177,6 +181,8 @@ module alrakis_tha #(
     .head_query          (head_query),
     .head_upper          (head_upper),
     .head_pop            (head_pop),
+    .head_leave          (head_leave),
+    .head_stale          (head_stale),
     .index_rd_en         (index_rd_en),
     .index_rd_tag        (index_rd_tag),
     .index_rd_valid      (index_rd_valid),
@@ -390,11 +396,11 @@ module alrakis_tha #(
   logic [1:0]       fifo_wr_en;
   logic [1:0][63:0] fifo_wr_data;
   logic [1:0]       fifo_wr_full;
-  logic [1:0]       fifo_wr_clear;
+  logic             fifo_wr_clear;
   logic [1:0]       fifo_rd_en;
   logic [1:0][63:0] fifo_rd_data;
   logic [1:0]       fifo_rd_empty;
-  logic [1:0]       fifo_rd_clear;
+  logic             fifo_rd_clear;
 
   tha_merge u_merge (
     .clk                 (core_clk),
@@ -415,7 +421,6 @@ module alrakis_tha #(
 
   tha_result_fifos u_result_fifos (
     .wr_clk   (core_clk),
-    .wr_rst_n (core_rst_n),
     .wr_run   (core_run),
     .scan_en  (scan_en),
     .wr_en    (fifo_wr_en),

@@ -3,21 +3,21 @@ module tha_async_fifo #(
   parameter int ADDR_BITS = 4
 ) (
   input  logic                 wr_clk,
-  input  logic                 wr_rst_n,
   input  logic                 wr_run,
+  input  logic                 wr_clear,
+  input  logic                 wr_hold,
   input  logic                 scan_en,
   input  logic                 wr_en,
   input  logic [WIDTH-1:0]     wr_data,
   output logic                 wr_full,
   output logic [ADDR_BITS:0]   wr_level,
-  output logic                 wr_clear,
   input  logic                 rd_clk,
-  input  logic                 rd_rst_n,
   input  logic                 rd_run,
+  input  logic                 rd_clear,
+  input  logic                 rd_hold,
   input  logic                 rd_en,
   output logic [WIDTH-1:0]     rd_data,
-  output logic                 rd_empty,
-  output logic                 rd_clear
+  output logic                 rd_empty
 );
 
   localparam int DEPTH = 1 << ADDR_BITS;
@@ -41,14 +41,15 @@ module tha_async_fifo #(
   logic [ADDR_BITS:0] wr_level_next;
   logic [ADDR_BITS:0] rd_gray_at_wr;
   logic [ADDR_BITS:0] rd_binary_at_wr;
-  logic               rd_reset_at_wr_n;
+  logic [ADDR_BITS:0] level;
+  logic               full;
   logic               push;
 
   logic [ADDR_BITS:0] rd_binary;
   logic [ADDR_BITS:0] rd_gray;
   logic [ADDR_BITS:0] rd_binary_next;
   logic [ADDR_BITS:0] wr_gray_at_rd;
-  logic               wr_reset_at_rd_n;
+  logic               empty;
   logic               pop;
 
   logic [DEPTH-1:0][WIDTH-1:0] storage;
@@ -60,29 +61,26 @@ module tha_async_fifo #(
     .sync_out (rd_gray_at_wr)
   );
 
-  tha_sync #(.WIDTH(1)) u_sync_rd_reset (
-    .clk      (wr_clk),
-    .async_in (rd_rst_n),
-    .sync_out (rd_reset_at_wr_n)
-  );
-
-  assign wr_clear = ~wr_run & ~rd_reset_at_wr_n;
   assign push = wr_en & wr_run & ~wr_full;
   assign rd_binary_at_wr = to_binary(rd_gray_at_wr);
   assign wr_binary_next = wr_binary + (ADDR_BITS + 1)'(push);
   assign wr_level_next = wr_binary_next - rd_binary_at_wr;
-  assign wr_level = wr_binary - rd_binary_at_wr;
+  assign level = wr_binary - rd_binary_at_wr;
+
+  // a held write side shows itself full, and a held read side empty
+  assign wr_level = wr_hold ? (ADDR_BITS + 1)'(DEPTH) : level;
+  assign wr_full = full | wr_hold;
 
   // pointers keep their value through a reset of this side alone
   always_ff @(posedge wr_clk) begin
     if (wr_clear) begin
       wr_binary <= '0;
       wr_gray <= '0;
-      wr_full <= 1'b0;
+      full <= 1'b0;
     end else begin
       wr_binary <= wr_binary_next;
       wr_gray <= to_gray(wr_binary_next);
-      wr_full <= wr_level_next == (ADDR_BITS + 1)'(DEPTH);
+      full <= wr_level_next == (ADDR_BITS + 1)'(DEPTH);
     end
   end
 
@@ -112,14 +110,8 @@ module tha_async_fifo #(
     .sync_out (wr_gray_at_rd)
   );
 
-  tha_sync #(.WIDTH(1)) u_sync_wr_reset (
-    .clk      (rd_clk),
-    .async_in (wr_rst_n),
-    .sync_out (wr_reset_at_rd_n)
-  );
-
-  assign rd_clear = ~rd_run & ~wr_reset_at_rd_n;
-  assign rd_empty = rd_gray == wr_gray_at_rd;
+  assign empty = rd_gray == wr_gray_at_rd;
+  assign rd_empty = empty | rd_hold;
   assign pop = rd_en & rd_run & ~rd_empty;
   assign rd_binary_next = rd_binary + (ADDR_BITS + 1)'(pop);
   assign rd_data = storage[rd_binary[ADDR_BITS-1:0]];

@@ -9,7 +9,7 @@ module tha_ingest
   output logic [LINKS-1:0]       link_rd_en,
   input  logic [LINKS-1:0][31:0] link_rd_data,
   input  logic [LINKS-1:0]       link_rd_empty,
-  input  logic [LINKS-1:0]       link_rd_clear,
+  input  logic                   link_rd_clear,
   input  logic [LINKS-1:0]       link_enable,
   input  logic [LINKS-1:0][11:0] time_offset,
   output logic [BANKS-1:0]       bank_wr_en,
@@ -35,7 +35,7 @@ module tha_ingest
     tha_link_head u_link_head (
       .clk           (clk),
       .run           (run),
-      .clear         (link_rd_clear[k]),
+      .clear         (link_rd_clear),
       .scan_en       (scan_en),
       .fifo_rd_en    (link_rd_en[k]),
       .fifo_rd_data  (link_rd_data[k]),
@@ -52,7 +52,7 @@ module tha_ingest
   logic [LINKS-1:0]      delivered;
   logic [LINKS-1:0][1:0] delivered_distance;
   logic [LINKS-1:0]      silent;
-  logic [7:0]            timer;
+  logic [LINKS-1:0][7:0] quiet;
 
   // head classification
   logic [LINKS-1:0]       present;
@@ -145,7 +145,6 @@ module tha_ingest
   logic             close;
   logic             incomplete;
   logic             any_waiting;
-  logic             timeout;
 
   assign close_bank = oldest_open[1:0];
   assign close_rule = started & |participating & &(~participating | later);
@@ -153,20 +152,34 @@ module tha_ingest
   assign incomplete = |(link_enable & exempt);
 
   // silent-link timeout
+  // Each link counts its own quiet cycles: a cycle in which its head holds a
+  // word, refused or not, never counts, so a link that the block holds back
+  // is not taken for silent.
+  logic [LINKS-1:0] quiet_counting;
+  logic [LINKS-1:0] timeout;
+
   assign any_waiting = |waiting;
-  assign timeout = any_waiting & ~close & timer == 8'hff;
+
+  always_comb begin
+    for (int k = 0; k < LINKS; k++) begin
+      quiet_counting[k] = started & any_waiting & ~close & ~present[k] & ~later[k];
+      timeout[k] = quiet_counting[k] & quiet[k] == 8'hff;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      timer <= '0;
+      quiet <= '0;
       silent <= '0;
     end else begin
-      if (!started || close || !any_waiting || timeout) begin
-        timer <= '0;
-      end else begin
-        timer <= timer + 8'd1;
+      for (int k = 0; k < LINKS; k++) begin
+        if (quiet_counting[k] && !timeout[k]) begin
+          quiet[k] <= quiet[k] + 8'd1;
+        end else begin
+          quiet[k] <= '0;
+        end
       end
-      silent <= link_enable & ~present & (silent | ({LINKS{timeout}} & ~later));
+      silent <= link_enable & ~present & (silent | timeout);
     end
   end
 

@@ -33,7 +33,10 @@ module tha_link_ingest
   logic [LINKS-1:0]       link_rd_en;
   logic [LINKS-1:0][31:0] link_rd_data;
   logic [LINKS-1:0]       link_rd_empty;
-  logic [LINKS-1:0]       link_rd_clear;
+  logic                   link_wr_clear;
+  logic                   link_wr_hold;
+  logic                   link_rd_clear;
+  logic                   link_rd_hold;
 
   logic [2:0]  config_level;
   logic        config_rd_en;
@@ -43,13 +46,24 @@ module tha_link_ingest
   logic [LINKS-1:0]       link_enable;
   logic [LINKS-1:0][11:0] time_offset;
 
+  // one clear for the link and configuration fifos, which share both domains
+  tha_fifo_clear u_fifo_clear (
+    .wr_clk   (clk_fe),
+    .wr_run   (run_fe),
+    .rd_rst_n (rst_n),
+    .wr_clear (link_wr_clear),
+    .wr_hold  (link_wr_hold),
+    .rd_clk   (clk),
+    .rd_clear (link_rd_clear),
+    .rd_hold  (link_rd_hold)
+  );
+
   // link inputs and link fifos
   logic [LINKS-1:0]       link_config_wr_en;
   logic [LINKS-1:0][19:0] link_config_wr_data;
 
   for (genvar k = 0; k < LINKS; k++) begin : u_link
     logic unused_full;
-    logic unused_wr_clear;
 
     tha_link_rx #(.CONFIG_LINK(k == 0)) u_link_rx (
       .clk            (clk_fe),
@@ -68,46 +82,44 @@ module tha_link_ingest
 
     tha_async_fifo #(.WIDTH(32), .ADDR_BITS(4)) u_link_fifo (
       .wr_clk   (clk_fe),
-      .wr_rst_n (rst_fe_n),
       .wr_run   (run_fe),
+      .wr_clear (link_wr_clear),
+      .wr_hold  (link_wr_hold),
       .scan_en  (scan_en),
       .wr_en    (link_wr_en[k]),
       .wr_data  (link_wr_data[k]),
       .wr_full  (unused_full),
       .wr_level (link_level[k]),
-      .wr_clear (unused_wr_clear),
       .rd_clk   (clk),
-      .rd_rst_n (rst_n),
       .rd_run   (run),
+      .rd_clear (link_rd_clear),
+      .rd_hold  (link_rd_hold),
       .rd_en    (link_rd_en[k]),
       .rd_data  (link_rd_data[k]),
-      .rd_empty (link_rd_empty[k]),
-      .rd_clear (link_rd_clear[k])
+      .rd_empty (link_rd_empty[k])
     );
   end
 
   // configuration packets from link 0
   logic       unused_config_full;
-  logic       unused_config_wr_clear;
-  logic       unused_config_rd_clear;
 
   tha_async_fifo #(.WIDTH(20), .ADDR_BITS(2)) u_config_fifo (
     .wr_clk   (clk_fe),
-    .wr_rst_n (rst_fe_n),
     .wr_run   (run_fe),
+    .wr_clear (link_wr_clear),
+    .wr_hold  (link_wr_hold),
     .scan_en  (scan_en),
     .wr_en    (link_config_wr_en[0]),
     .wr_data  (link_config_wr_data[0]),
     .wr_full  (unused_config_full),
     .wr_level (config_level),
-    .wr_clear (unused_config_wr_clear),
     .rd_clk   (clk),
-    .rd_rst_n (rst_n),
     .rd_run   (run),
+    .rd_clear (link_rd_clear),
+    .rd_hold  (link_rd_hold),
     .rd_en    (config_rd_en),
     .rd_data  (config_rd_data),
-    .rd_empty (config_rd_empty),
-    .rd_clear (unused_config_rd_clear)
+    .rd_empty (config_rd_empty)
   );
 
   tha_config u_config (

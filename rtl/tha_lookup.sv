@@ -8,6 +8,8 @@ module tha_lookup
   input  logic [95:0] head_query,
   input  logic [1:0]  head_upper,
   output logic        head_pop,
+  output logic        head_leave,
+  input  logic        head_stale,
   output logic        index_rd_en,
   output logic [7:0]  index_rd_tag,
   input  logic        index_rd_valid,
@@ -119,7 +121,7 @@ module tha_lookup
   end
 
   assign head_ready = |(head_slot & occupied & ~({SLOTS{arriving}} & arrival_slot));
-  assign available = (|(head_slot & slot_listed & ~slot_revoked & ~slot_retiring)) & (entry.upper == query_upper);
+  assign available = (|(head_slot & slot_listed & ~slot_revoked & ~slot_retiring)) & (entry.upper == query_upper) & ~head_stale;
   assign searched = available & (entry.pairs != 6'd0);
 
   assign load_request = head_ready & searched;
@@ -139,6 +141,7 @@ module tha_lookup
   end
 
   assign leave = (load_request & load_valid) | (lookup_result_valid & lookup_result_ready);
+  assign head_leave = leave;
 
   // issue counts only a leave that is certain from registered state, to keep
   // the index and head paths free of the arbiter grant

@@ -14,7 +14,7 @@ module tha_merge
   output logic [1:0]             fifo_wr_en,
   output logic [1:0][63:0]       fifo_wr_data,
   input  logic [1:0]             fifo_wr_full,
-  input  logic [1:0]             fifo_wr_clear
+  input  logic                   fifo_wr_clear
 );
 
   localparam int SOURCES = CONTEXTS + 1;
@@ -104,7 +104,7 @@ module tha_merge
   // write turn
   // kept through a core reset alone, like the FIFO pointers it follows
   always_ff @(posedge clk) begin
-    if (|fifo_wr_clear) begin
+    if (fifo_wr_clear) begin
       turn <= 1'b0;
     end else if (write_first && !write_second) begin
       turn <= !turn;

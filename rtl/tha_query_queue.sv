@@ -12,7 +12,9 @@ module tha_query_queue (
   output logic        head_valid,
   output logic [95:0] head_query,
   output logic [1:0]  head_upper,
-  input  logic        head_pop
+  input  logic        head_pop,
+  input  logic        head_leave,
+  output logic        head_stale
 );
 
   localparam int HEAD_ENTRIES = 4;
@@ -131,6 +133,50 @@ module tha_query_queue (
       stored <= stored_next;
       read_pending <= macro_read;
       ready <= committed < 10'd256;
+    end
+  end
+
+  // Stale queries. The two bits above the tag name a crossing only within
+  // 1,024 closes, so a query that waits longer could match a newer crossing.
+  // Each step of the newest closed crossing's upper bits (256 closes) marks
+  // the queries that entered three steps before: they have waited more than
+  // 512 closes, so their crossing is retired, and they are the oldest ones
+  // still waiting, so they leave first.
+  logic [1:0] epoch_seen;
+  logic       epoch_step;
+  logic [8:0] waiting_count;
+  logic [8:0] waiting_next;
+  logic [8:0] before_latest;
+  logic [8:0] before_previous;
+  logic [8:0] stale_count;
+
+  function automatic logic [8:0] after_leave(input logic [8:0] count, input logic leave);
+    return (leave && count != 9'd0) ? count - 9'd1 : count;
+  endfunction
+
+  assign epoch_step = newest_closed[9:8] != epoch_seen;
+  assign waiting_next = waiting_count + {8'd0, transfer} - {8'd0, head_leave};
+  assign head_stale = stale_count != 9'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      epoch_seen <= 2'b11;
+      waiting_count <= '0;
+      before_latest <= '0;
+      before_previous <= '0;
+      stale_count <= '0;
+    end else begin
+      epoch_seen <= newest_closed[9:8];
+      waiting_count <= waiting_next;
+      if (epoch_step) begin
+        before_latest <= after_leave(waiting_count, head_leave);
+        before_previous <= after_leave(before_latest, head_leave);
+        stale_count <= after_leave(before_previous, head_leave);
+      end else begin
+        before_latest <= after_leave(before_latest, head_leave);
+        before_previous <= after_leave(before_previous, head_leave);
+        stale_count <= after_leave(stale_count, head_leave);
+      end
     end
   end
 

@@ -22,7 +22,7 @@ CI_EQUIVALENCE_TARGET ?= equivalence
         check-cases-placed check-cases-routed power-split setup-paths
 
 # every step runs, and the first failures are named at the end
-CI_STEPS = signoff-sources check-cases-bench $(CI_FLOW_TARGET) signoff-early $(CI_EQUIVALENCE_TARGET) \
+CI_STEPS = signoff-sources check-bench-runs check-cases-bench $(CI_FLOW_TARGET) signoff-early $(CI_EQUIVALENCE_TARGET) \
            check-floorplan check-spares check-cases-spares check-reset-states check-cases-placed check-routed check-antennas check-cases-routed-drc
 
 ci:
@@ -84,7 +84,7 @@ signoff-checks:
 	signoff run $(SIGNOFF_CONFIG) || failed=" signoff"; \
 	for step in check-floorplan check-clock-tree check-hold-buffers check-reset-states \
 	            check-reset-states-netlist check-scan-shift check-routed check-antennas check-cases-placed \
-	            check-cases-routed check-views check-cases-views check-cases-bench; do \
+	            check-cases-routed check-views check-cases-views check-bench-runs check-cases-bench; do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	$(MAKE) --no-print-directory SPARES_DEF=$(ROUTED_DEF) check-spares || failed="$$failed check-spares"; \

@@ -81,8 +81,13 @@ reason = "each reset pin is taken as data by the first stage of its domain's res
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core_reset.stage3", "u_fe_reset.stage3", "u_ro_reset.stage3"]
-reason = "the far side of every FIFO takes a domain's synchronised reset through a synchroniser of its own, to clear its pointer while both sides are in reset"
+from = ["u_core_reset.stage3", "u_ro_reset.stage3"]
+reason = "the write side of each FIFO group takes the read domain's synchronised reset through a synchroniser of its own, to ask for a clear while both domains are in reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*.clear_request", "*.clear_ack"]
+reason = "request and answer of the FIFO clear handshake, levels that stay until the other side has answered"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -99,6 +104,14 @@ scheme = "other"
 from = ["rst_core_n", "rst_fe_n", "rst_ro_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronisers, so in shift the tester drives the register resets straight from the pins"
+
+# The runs of the four reset, time-out and wait cases stand here because sign-off takes at
+# most twelve runs in one bench. They count for coverage and mutants; make check-bench-runs
+# runs them on the RTL in CI and in make signoff.
+[[extra_bench]]
+top = "alrakis_tha_tb"
+files = ["tb/tha_model.sv", "tb/alrakis_tha_tb.sv"]
+plusargs = ["+test=reset_ro_refill", "+test=reset_overlap", "+test=silent_held", "+test=long_wait"]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -582,7 +582,9 @@ module alrakis_tha_tb;
       ro_held_data = data;
     end
     else ro_held = 0;
-    if (held_in_reset(rst_ro_n, ro_fall_edges, ro_rise_edges) && ro_valid)
+    // The word loaded on the second edge after the fall is still offered at the third, so the
+    // readout window starts one edge later than the others.
+    if (held_in_reset(rst_ro_n, ro_fall_edges - 1, ro_rise_edges) && ro_valid)
       bench_fail("ro_valid high while the readout domain is in reset");
     if (rst_ro_n && ro_rise_edges == 11 && first_ro_check) begin
       bench_fail("no word delivered within 8 cycles after the readout reset");
@@ -1744,6 +1746,730 @@ module alrakis_tha_tb;
     finish_run();
   endtask
 
+  // About twelve results wait in the result FIFOs behind a held word when the readout starts to stream
+  // them. rst_ro_n falls lead edges later, phase eighths of a clk_ro period after an edge, and
+  // ready_bits gives ro_ready at the first three edges after the fall (the first in bit 2).
+  task automatic refill_case(string name, int lead, int phase, bit [2:0] ready_bits);
+    int errors_before;
+    int answered_before;
+    int waited;
+    real length;
+    errors_before = model.errors;
+    answered_before = model.answered;
+
+    // results held
+    ro_policy = 0;
+    repeat (14) begin
+      int crossing;
+      crossing = find_crossing(2, 60, -1, 0, 8);
+      if (crossing < 0) bench_fail("bench: no crossing for a readout case");
+      else issue(crossing, STYLE_NEAR);
+    end
+    wait_accepted();
+    wait_core(60);
+
+    // stream, then the reset
+    @(posedge clk_ro);
+    ro_policy = 100;
+    repeat (lead) @(posedge clk_ro);
+    ro_policy = ready_bits[2] ? 100 : 0;
+    #(0.4 + phase * ro_period / 8);
+    arm_ro = 1;
+    arm_ro_pending = 1;
+    rst_ro_n = 0;
+    for (int edge_number = 1; edge_number <= 3; edge_number++) begin
+      @(posedge clk_ro);
+      if (edge_number < 3 && !ro_valid)
+        bench_fail($sformatf("bench: case %s has no word on offer at edge %0d after the fall", name, edge_number));
+      ro_policy = edge_number == 3 || ready_bits[2 - edge_number] ? 100 : 0;
+    end
+    length = 112.0 + 3.1 * phase;
+    #(ro_fall_time + length - $realtime);
+    rst_ro_n = 1;
+
+    // results after the reset
+    waited = 0;
+    while (model.pending > 0 && waited < 150) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    foreach (model.entries[track])
+      if (model.entries[track].state == OUTSTANDING) begin
+        bench_fail($sformatf("case %s: no result for query %s accepted at %0.1f ns, %0d core cycles after the reset",
+                             name, query_text(model.entries[track].query), model.entries[track].accept_time,
+                             waited));
+        model.lose_word(track);
+      end
+    $display("case %s: %0d results, %0d errors", name, model.answered - answered_before, model.errors - errors_before);
+  endtask
+
+  task automatic test_reset_ro_refill();
+    string names[5] = '{"ready_high", "ready_low_first", "ready_low_second", "ready_low_third", "ready_low_two"};
+    bit [2:0] patterns[5] = '{3'b111, 3'b011, 3'b101, 3'b110, 3'b001};
+    power_up(0);
+    generate_profile = PROFILE_SMALL;
+    generate_from(0);
+    generate_stop = 100;
+    wait_safe(90);
+    wait_links_idle();
+    foreach (patterns[pattern])
+      for (int phase = 0; phase < 8; phase++)
+        refill_case($sformatf("%s_phase%0d", names[pattern], phase), 1 + phase % 3, phase, patterns[pattern]);
+    finish_run();
+  endtask
+
+  // resets of both domains of a FIFO, one after the other at a swept offset
+
+  localparam int OVERLAP_HELD_CUT = 50000;
+  localparam int OVERLAP_LATER_CUT = 5000;
+
+  int unsigned overlap_tracks[$];
+  bit overlap_dropped[int unsigned];
+
+  function automatic void drive_reset(int domain, logic value);
+    case (domain)
+      0: rst_core_n = value;
+      1: rst_fe_n = value;
+      default: rst_ro_n = value;
+    endcase
+  endfunction
+
+  // last rising edges of clk_core, clk_fe and clk_ro
+  real overlap_edges[3];
+
+  task automatic overlap_edge_watch();
+    fork
+      forever begin
+        @(posedge clk_core);
+        overlap_edges[0] = $realtime;
+      end
+      forever begin
+        @(posedge clk_fe);
+        overlap_edges[1] = $realtime;
+      end
+      forever begin
+        @(posedge clk_ro);
+        overlap_edges[2] = $realtime;
+      end
+    join_none
+  endtask
+
+  // A reset input that changes in the time step of a clock edge races with the bench's own
+  // reset-window checks, so every change is kept 0.2 ns away from the edges of all three clocks.
+  function automatic bit clear_of_edges(real at);
+    real periods[3];
+    periods[0] = core_period;
+    periods[1] = fe_period;
+    periods[2] = ro_period;
+    for (int clock = 0; clock < 3; clock++) begin
+      real phase;
+      phase = at - overlap_edges[clock];
+      phase = phase - periods[clock] * $floor(phase / periods[clock]);
+      if (phase < 0.2 || phase > periods[clock] - 0.2) return 0;
+    end
+    return 1;
+  endfunction
+
+  // both inputs low for 125 ns, the second falling offset ns after the first rises
+  task automatic overlap_pulses(int first, int second, real offset);
+    real start;
+    start = $realtime + random.range(100, 1249) / 100.0;
+    while (!clear_of_edges(start) || !clear_of_edges(start + 125.0) || !clear_of_edges(start + 125.0 + offset)
+           || !clear_of_edges(start + 250.0 + offset))
+      start += 0.37;
+    #(start - $realtime);
+    fork
+      begin
+        drive_reset(first, 0);
+        #125.0;
+        drive_reset(first, 1);
+      end
+      begin
+        #(125.0 + offset);
+        drive_reset(second, 0);
+        #125.0;
+        drive_reset(second, 1);
+      end
+    join
+  endtask
+
+  // All three inputs low together, as at power-up, so that an offset can start from cleared FIFOs.
+  task automatic overlap_settle(bit links);
+    real start;
+    start = $realtime + 1.0;
+    while (!clear_of_edges(start) || !clear_of_edges(start + 131.0) || !clear_of_edges(start + 138.3)
+           || !clear_of_edges(start + 144.4))
+      start += 0.37;
+    #(start - $realtime);
+    fork
+      begin
+        rst_core_n = 0;
+        rst_fe_n = 0;
+        rst_ro_n = 0;
+        #131.0;
+        rst_fe_n = 1;
+        #7.3;
+        rst_core_n = 1;
+        #6.1;
+        rst_ro_n = 1;
+      end
+      begin
+        repeat (3) @(posedge clk_core);
+        #(drive_delay / 2);
+        if (links) begin
+          model.core_reset(core_fall_time, core_fall_time + 138.3, model.highest_crossing + 1);
+          model.fe_reset(fe_fall_time - 4 * fe_period, $realtime);
+        end
+        else model.clear_core(core_fall_time, core_fall_time + 138.3);
+      end
+    join
+    wait_core(12);
+  endtask
+
+  // results in transfer order, and no unknown bit in an offered word
+  task automatic overlap_monitor();
+    bit offered;
+    offered = 0;
+    forever begin
+      @(posedge clk_ro);
+      if (ro_released && $isunknown(ro_valid)) bench_fail("ro_valid unknown");
+      if (ro_released && ro_valid === 1'b1) begin
+        if (!offered && $isunknown(ro_data)) bench_fail($sformatf("word %h offered with unknown bits", ro_data));
+        offered = 1;
+        if (ro_ready === 1'b1) begin
+          int unsigned tracks[$];
+          offered = 0;
+          tracks.push_back(ro_data[124:109]);
+          if (ro_data[63]) tracks.push_back(ro_data[60:45]);
+          foreach (tracks[index]) begin
+            if (overlap_dropped.exists(tracks[index]))
+              bench_fail($sformatf("result of track %0d delivered after later results had passed it",
+                                   tracks[index]));
+            overlap_tracks.push_back(tracks[index]);
+          end
+        end
+      end
+      else offered = 0;
+    end
+  endtask
+
+  function automatic int unsigned ordered_track(int order_number);
+    foreach (model.ordered[index])
+      if (model.ordered[index].order_number == order_number) return model.ordered[index].query.track;
+    return 0;
+  endfunction
+
+  // No crossing is stored in the result cases, so every query gets status 2 from the lookup, and
+  // results are written in query order.
+  function automatic int overlap_query();
+    issue_query(point_query(140 + model.next_sequence % 100, 0, 0, 0, 0, 0, 0), 0, model.next_sequence);
+    return model.next_sequence++;
+  endfunction
+
+  // Three results wait at the resets with the readout held, the oldest one or two of them in the
+  // output register. Four are written after both resets while the readout is held again, then
+  // released.
+  task automatic overlap_results(int first, int second, real offset, bit apart, bit settle);
+    int numbers[$];
+    int unsigned held[$];
+    int unsigned written[$];
+    int position[int unsigned];
+    int last;
+    bit gap;
+    if (settle) overlap_settle(0);
+    ro_policy = 0;
+    repeat (3) numbers.push_back(overlap_query());
+    wait_accepted();
+    wait_core(22);
+    foreach (numbers[index]) held.push_back(ordered_track(numbers[index]));
+    numbers.delete();
+    overlap_tracks.delete();
+    fork
+      overlap_pulses(first, second, offset);
+      begin
+        wait (!rst_core_n);
+        repeat (3) @(posedge clk_core);
+        #(drive_delay / 2);
+        model.clear_core(core_fall_time, core_fall_time + 125.0);
+      end
+      begin
+        wait (!rst_ro_n);
+        repeat (3) @(posedge clk_ro);
+        ro_policy = 100;
+      end
+    join
+
+    // The loss of the output register word has been seen by now. Held results may be dropped only
+    // by the FIFOs.
+    if (!apart) model.allow_fifo_drop(held);
+
+    // results written after both resets
+    wait_core(6);
+    ro_policy = 0;
+    repeat (4) numbers.push_back(overlap_query());
+    wait_accepted();
+    wait_core(15);
+    ro_policy = 100;
+    wait_results(120);
+    repeat (4) @(posedge clk_ro);
+
+    // transfer order, and held results dropped only from some point on
+    foreach (numbers[index]) written.push_back(ordered_track(numbers[index]));
+    foreach (held[index]) position[held[index]] = index;
+    foreach (written[index]) position[written[index]] = held.size() + index;
+    last = -1;
+    foreach (overlap_tracks[index])
+      if (position.exists(overlap_tracks[index])) begin
+        if (position[overlap_tracks[index]] <= last)
+          bench_fail($sformatf("result of track %0d delivered out of order at offset %0.0f ns",
+                               overlap_tracks[index], offset));
+        last = position[overlap_tracks[index]];
+      end
+    gap = 0;
+    foreach (held[index]) begin
+      int state;
+      state = model.entries[held[index]].state;
+      if (state == ANSWERED && gap)
+        bench_fail($sformatf("held result of track %0d delivered after an older one was dropped, offset %0.0f ns",
+                             held[index], offset));
+      if (state == MAY_BE_LOST) begin
+        gap = 1;
+        overlap_dropped[held[index]] = 1;
+      end
+    end
+
+    // A result reported missing is not waited for again, so later offsets are judged alone.
+    foreach (written[index])
+      if (model.entries[written[index]].state == OUTSTANDING) overlap_dropped[written[index]] = 1;
+    foreach (held[index])
+      if (model.entries[held[index]].state == OUTSTANDING) overlap_dropped[held[index]] = 1;
+    begin
+      int unsigned missing[$];
+      foreach (overlap_dropped[track]) missing.push_back(track);
+      model.allow_fifo_drop(missing);
+    end
+  endtask
+
+  // An offset starts from a power-up reset when it is the first or follows one with errors.
+  task automatic overlap_result_sweep(string name, int first, int second);
+    string failing;
+    bit settle;
+    failing = "";
+    settle = 1;
+    cut_case(name);
+    for (int step = 0; step <= 28; step++) begin
+      int errors;
+      errors = model.errors;
+      overlap_results(first, second, -43.0 + 3.0 * step, 0, settle);
+      settle = model.errors > errors;
+      if (settle) failing = {failing, $sformatf(" %0d", -43 + 3 * step)};
+    end
+    begin
+      int errors;
+      errors = model.errors;
+      overlap_results(first, second, 100.0, 1, settle);
+      if (model.errors > errors) failing = {failing, " 100"};
+    end
+    if (failing != "") $display("%s: errors at offsets (ns)%s", name, failing);
+    cut_case_done();
+  endtask
+
+  task automatic overlap_wait_links(int cycles);
+    int waited;
+    waited = 0;
+    while ((link_transfers[0] < link_pushed[0] || link_transfers[1] < link_pushed[1]
+            || link_transfers[2] < link_pushed[2] || link_transfers[3] < link_pushed[3]) && waited < cycles) begin
+      @(posedge clk_fe);
+      waited++;
+    end
+    if (waited >= cycles)
+      bench_fail($sformatf("link words not taken within %0d cycles: %0d %0d %0d %0d waiting, fe_ready %b", cycles,
+                           link_pushed[0] - link_transfers[0], link_pushed[1] - link_transfers[1],
+                           link_pushed[2] - link_transfers[2], link_pushed[3] - link_transfers[3], fe_ready));
+  endtask
+
+  function automatic void send_random_hit(int link, int crossing);
+    send_hit(link, crossing, random.range(0, 4095), random.range(0, 63), random.range(0, 31));
+  endfunction
+
+  // A query at the position of a hit. With these weights no value exceeds 47,628, so the cuts
+  // 50,000 and 0xFFFF give the same result.
+  function automatic query_t hit_query(int crossing, hit_t hit);
+    return point_query(crossing, 8 * hit.time_value, 4 * hit.row, 4 * hit.column, 1, 16, 64);
+  endfunction
+
+  // Crossings F - 256 and F - 255 pass before the resets, so that a stale word replayed after them
+  // carries the tag of a crossing that is queried. When the core is reset first, a cut packet and
+  // hits of F wait in the FIFOs at the link reset. After both resets every link starts with a
+  // marker of F, and markers of F + 2 close F and F + 1. Every hit is queried at its position,
+  // then a new cut must take effect.
+  task automatic overlap_links(int first, int second, real offset, bit settle);
+    int crossing;
+    int errors;
+    int waited;
+    real pushed_at;
+    crossing_record target;
+    crossing = model.highest_crossing + 254;
+    if (settle) begin
+      overlap_settle(1);
+      crossing = model.safe_start + 256;
+      model.start(crossing - 256);
+      send_config(0, OVERLAP_LATER_CUT);
+      for (int link = 0; link < 4; link++) begin
+        repeat (2) send_random_hit(link, crossing - 256);
+        send_random_hit(link, crossing - 255);
+        send_marker(link, crossing - 254);
+      end
+      overlap_wait_links(40);
+      wait_core(10);
+    end
+    errors = model.errors;
+    pushed_at = 0.0;
+    fork
+      overlap_pulses(first, second, offset);
+      begin
+        wait (!rst_core_n);
+        repeat (3) @(posedge clk_core);
+        #(drive_delay / 2);
+        model.core_reset(core_fall_time, core_fall_time + 125.0, model.highest_crossing + 1);
+        model.start(crossing);
+        pushed_at = $realtime;
+        send_config(0, OVERLAP_HELD_CUT);
+        if (first == 0) begin
+          send_random_hit(0, crossing);
+          for (int link = 1; link < 4; link++) repeat (2) send_random_hit(link, crossing);
+        end
+      end
+      begin
+        wait (!rst_fe_n);
+        repeat (3) @(posedge clk_fe);
+        #(drive_delay / 2);
+        model.fe_reset(first == 0 ? pushed_at : fe_fall_time - 4 * fe_period, $realtime);
+      end
+    join
+
+    // fresh crossings after both resets
+    for (int link = 0; link < 4; link++) begin
+      send_marker(link, crossing);
+      send_random_hit(link, crossing);
+      repeat (2) send_random_hit(link, crossing + 1);
+      send_marker(link, crossing + 2);
+    end
+    overlap_wait_links(40);
+    waited = 0;
+    while (model.newest_safe($realtime) < crossing + 1 && waited < 120) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (model.errors > errors) return;
+    for (int number = crossing; number <= crossing + 1; number++) begin
+      target = model.record(number);
+      for (int link = 0; link < 4; link++)
+        foreach (target.hits[link][index]) issue_query(hit_query(number, target.hits[link][index]));
+    end
+    wait_results(150);
+    if (model.errors > errors) return;
+
+    // a cut packet after both resets
+    send_config(0, OVERLAP_LATER_CUT);
+    overlap_wait_links(40);
+    while ($realtime < config_data_time + 34 * core_period) @(posedge clk_core);
+    target = model.record(crossing + 1);
+    issue_query(hit_query(crossing + 1, target.hits[0][0]));
+    issue_query(hit_query(crossing + 1, target.hits[3][1]));
+    wait_results(100);
+  endtask
+
+  task automatic overlap_link_sweep(string name, int first, int second);
+    string failing;
+    bit settle;
+    failing = "";
+    settle = 1;
+    cut_case(name);
+    for (int step = 0; step <= 24; step++) begin
+      int errors;
+      errors = model.errors;
+      overlap_links(first, second, -37.0 + 3.0 * step, settle);
+      settle = model.errors > errors;
+      if (settle) failing = {failing, $sformatf(" %0d", -37 + 3 * step)};
+    end
+    if (failing != "") $display("%s: errors at offsets (ns)%s", name, failing);
+    cut_case_done();
+  endtask
+
+  // Result FIFOs first, with no crossing stored, then the link and configuration FIFOs. The name
+  // of a case gives the reset that comes second.
+  task automatic test_reset_overlap();
+    power_up(0);
+    overlap_edge_watch();
+    fork
+      overlap_monitor();
+    join_none
+    overlap_result_sweep("results_core_after_ro", 2, 0);
+    overlap_result_sweep("results_ro_after_core", 0, 2);
+    overlap_link_sweep("links_fe_after_core", 0, 1);
+    overlap_link_sweep("links_core_after_fe", 1, 0);
+    finish_run();
+  endtask
+
+  // zero weights, so every stored hit is a candidate
+  task automatic zero_weight_query(int crossing);
+    issue_query(point_query(crossing, 0, 0, 0, 0, 0, 0));
+  endtask
+
+  // bank 0 at 504 pairs
+  task automatic held_fill(int first);
+    for (int crossing = first; crossing < first + 64; crossing++)
+      for (int link = 0; link < 4; link++)
+        if ((crossing & 3) != 0) send_marker(link, crossing);
+        else
+          repeat (crossing == first + 60 ? 12 : 16)
+            send_hit(link, crossing, random.range(0, 4095), random.range(0, 63), random.range(0, 31));
+    for (int link = 0; link < 4; link++) if (link != 2) send_marker(link, first + 64);
+    wait_links_idle();
+    wait_core(100);
+  endtask
+
+  // The first 8 pairs of crossing N fill bank 0, and the early retirement of its oldest crossing
+  // waits for the searches issued here, so link 2 stalls while the other links wait beyond the
+  // window. Link 2 resumes with N + 1 no earlier than 300 cycles after its first hit of N, so its
+  // head is empty for a while after the stall and before N closes.
+  task automatic held_round(int crossing, int searches);
+    int oldest;
+    int taken;
+    int refused;
+    real resume;
+    oldest = model.ring[0][0];
+    for (int index = 0; index < searches; index++) issue(oldest, STYLE_NEAR);
+    wait_accepted();
+
+    // N to N + 2 on link 2, the others beyond the window
+    for (int link = 0; link < 4; link++)
+      if (link != 2)
+        for (int number = crossing + 1; number <= crossing + 4; number++) send_marker(link, number);
+    taken = link_transfers[2];
+    repeat (86) send_hit(2, crossing, random.range(0, 4095), random.range(0, 63), random.range(0, 31));
+    while (link_transfers[2] == taken) @(posedge clk_fe);
+    resume = link_last_transfer[2] + 300 * core_period;
+    repeat (10)
+      push_word(2, hit_word(crossing + 1, random.range(0, 4095), random.range(0, 63), random.range(0, 31)),
+                crossing + 1, resume);
+    repeat (24)
+      push_word(2, hit_word(crossing + 2, random.range(0, 4095), random.range(0, 63), random.range(0, 31)),
+                crossing + 2, resume);
+    push_word(2, marker_word(crossing + 3), crossing + 3, resume);
+
+    // stall seen at the port
+    refused = 0;
+    while (link_queue[2].size() > 0 || link_presented[2]) begin
+      @(posedge clk_fe);
+      if (link_presented[2] && !fe_ready[2]) refused++;
+    end
+    $display("link 2 held back for %0d clk_fe cycles", refused);
+    if (refused < 16) bench_fail($sformatf("bench: link 2 held back for %0d clk_fe cycles only", refused));
+
+    // every hit of N + 1 and N + 2 stored
+    wait_links_idle();
+    wait_core(100);
+    for (int number = crossing; number < crossing + 3; number++) begin
+      zero_weight_query(number);
+      issue(number, STYLE_NEAR);
+    end
+    wait_results(2000);
+  endtask
+
+  // link 2 paced at one hit per 60 cycles
+  task automatic slow_round(int crossing);
+    real at;
+    for (int link = 0; link < 4; link++)
+      if (link != 2)
+        for (int number = crossing + 1; number <= crossing + 4; number++) send_marker(link, number);
+
+    at = $realtime;
+    for (int index = 0; index < 12; index++)
+      push_word(2, hit_word(crossing, random.range(0, 4095), random.range(0, 63), random.range(0, 31)), crossing,
+                at + 60 * index * core_period);
+    at += 12 * 60 * core_period;
+    repeat (3)
+      push_word(2, hit_word(crossing + 1, random.range(0, 4095), random.range(0, 63), random.range(0, 31)),
+                crossing + 1, at);
+    push_word(2, marker_word(crossing + 2), crossing + 2, at);
+    push_word(2, marker_word(crossing + 3), crossing + 3, at);
+
+    wait_links_idle();
+    wait_core(100);
+    zero_weight_query(crossing);
+    zero_weight_query(crossing + 1);
+    issue(crossing, STYLE_NEAR);
+    wait_results(2000);
+  endtask
+
+  // link 1 stops after crossing M, the others run ahead to M + 7
+  task automatic stopped_round(int crossing);
+    real last_word;
+    for (int link = 0; link < 4; link++)
+      for (int number = crossing; number <= crossing + 7; number++)
+        if (link == 1 && number > crossing) continue;
+        else if (number < crossing + 4 && link != 3)
+          repeat (2) send_hit(link, number, random.range(0, 4095), random.range(0, 63), random.range(0, 31));
+        else send_marker(link, number);
+    while (link_queue[1].size() > 0 || link_presented[1]) @(posedge clk_fe);
+    last_word = link_last_transfer[1];
+
+    // M still open after 224 cycles
+    while ($realtime < last_word + 224 * core_period) @(posedge clk_core);
+    zero_weight_query(crossing);
+
+    // M to M + 6 closed without link 1
+    while ($realtime < last_word + 256 * core_period) @(posedge clk_core);
+    model.set_silent(4'b0010, last_word + 256 * core_period, last_word + 384 * core_period);
+    wait_links_idle();
+    while ($realtime < last_word + 500 * core_period) @(posedge clk_core);
+    for (int number = crossing; number < crossing + 4; number++) begin
+      zero_weight_query(number);
+      issue(number, STYLE_NEAR);
+    end
+    wait_results(2000);
+
+    // link 1 back on the open crossing
+    model.clear_silent();
+    send_hit(1, crossing + 7, random.range(0, 4095), random.range(0, 63), random.range(0, 31));
+    wait_links_idle();
+    wait_core(20);
+    for (int link = 0; link < 4; link++) send_marker(link, crossing + 8);
+    wait_links_idle();
+    wait_core(100);
+    zero_weight_query(crossing + 7);
+    wait_results(2000);
+  endtask
+
+  task automatic test_silent_held();
+    int crossing;
+    power_up(0);
+    held_fill(0);
+
+    cut_case("held_bank");
+    crossing = 64;
+    for (int searches = 3; searches <= 5; searches++) begin
+      held_round(crossing, searches);
+      crossing += 4;
+    end
+    cut_case_done();
+
+    cut_case("slow_link");
+    slow_round(crossing);
+    crossing += 4;
+    cut_case_done();
+
+    cut_case("stopped_link");
+    stopped_round(crossing);
+    cut_case_done();
+    finish_run();
+  endtask
+
+  // The readout is held and queries are offered every cycle, so that the queue fills and every query
+  // held in it outlives its crossing and must get status 2. The hold is counted in closed crossings,
+  // from the start or, with after_full, from the first cycle of a full queue. Queries go on after the
+  // readout resumes, to check that the newer ones still find their crossings.
+  // A phase of 0 to 255 starts the case when the crossing with that tag closes, which sets where the
+  // tag wraps fall in the wait of the held queries.
+  task automatic long_wait_case(string name, int crossings, int age, bit after_full, int phase);
+    int start_closed;
+    int full_closed;
+    int count_from;
+    int seen;
+    int closed_at[int];
+    real full_time;
+    int released;
+    int held;
+    int waited_low;
+    int waited_high;
+    int distance_low;
+    int distance_high;
+    if (phase >= 0) begin
+      model.update_closure($realtime);
+      while (((model.next_to_close - 1 - phase) & 255) >= 4) begin
+        @(posedge clk_core);
+        model.update_closure($realtime);
+      end
+    end
+    cut_case(name);
+    queue_full_seen = 0;
+    ro_policy = 0;
+    query_age = age;
+    query_style = STYLE_MIXED;
+    query_mode = 1;
+    model.update_closure($realtime);
+    start_closed = model.next_to_close;
+    count_from = start_closed;
+    seen = model.accepted;
+    full_time = -1.0;
+    while (full_time < 0.0 || model.next_to_close < count_from + crossings) begin
+      @(posedge clk_core);
+      model.update_closure($realtime);
+
+      // newest closed crossing at each transfer
+      while (seen < model.accepted) begin
+        query_entry entry;
+        entry = model.recent[model.recent.size() - 1 - (model.accepted - seen - 1)];
+        closed_at[entry.query.track] = model.next_to_close - 1;
+        seen++;
+      end
+      if (queue_full_seen && full_time < 0.0) begin
+        full_time = $realtime;
+        full_closed = model.next_to_close;
+        if (after_full) count_from = full_closed;
+      end
+    end
+
+    // waits of the queries held in the queue
+    released = model.next_to_close - 1;
+    held = 0;
+    waited_low = FOREVER_CROSSING;
+    waited_high = 0;
+    distance_low = FOREVER_CROSSING;
+    distance_high = 0;
+    foreach (model.entries[track])
+      if (model.entries[track].state == OUTSTANDING && model.entries[track].lookup_low >= full_time
+          && closed_at.exists(track)) begin
+        int waited;
+        int distance;
+        waited = released - closed_at[track];
+        distance = released - model.entries[track].targets[0].number;
+        if (waited < waited_low) waited_low = waited;
+        if (waited > waited_high) waited_high = waited;
+        if (distance < distance_low) distance_low = distance;
+        if (distance > distance_high) distance_high = distance;
+        held++;
+      end
+    $display("%s: ro_ready low for %0d crossings, %0d after the queue filled; %0d queries held %0d to %0d crossings since their transfer, %0d to %0d since their own",
+             name, released + 1 - start_closed, released + 1 - full_closed, held, waited_low, waited_high,
+             distance_low, distance_high);
+    if (held < 250) bench_fail($sformatf("bench: only %0d queries held in the queue when the readout resumed", held));
+
+    ro_policy = 100;
+    wait_core(400);
+    query_mode = 0;
+    wait_results(6000);
+    cut_case_done();
+  endtask
+
+  task automatic test_long_wait();
+    power_up(0);
+    generate_profile = PROFILE_WORKLOAD;
+    generate_from(0);
+    wait_safe(60);
+
+    // Queries to crossings up to 219 closes old, so that the distance from a query's crossing to its
+    // lookup runs across 1,024 while the wait since its transfer is still under 1,024.
+    long_wait_case("wait_300", 300, 200, 0, -1);
+    long_wait_case("wait_700", 700, 200, 0, 185);
+    long_wait_case("wait_1024", 960, 200, 0, 230);
+    long_wait_case("wait_1140", 1140, 32, 1, -1);
+    long_wait_case("wait_2100", 2100, 200, 0, -1);
+    finish_run();
+  endtask
+
   initial begin
     #0.5;
     case (test_name)
@@ -1758,6 +2484,10 @@ module alrakis_tha_tb;
       "wrap": test_wrap();
       "ties": test_ties();
       "inclusive_cut": test_inclusive_cut();
+      "reset_ro_refill": test_reset_ro_refill();
+      "reset_overlap": test_reset_overlap();
+      "silent_held": test_silent_held();
+      "long_wait": test_long_wait();
       default: begin
         bench_fail($sformatf("unknown test %s", test_name));
         $display("BENCH FAIL");

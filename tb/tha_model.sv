@@ -934,6 +934,17 @@ package tha_model;
       unseen_groups++;
     endfunction
 
+    // Resets of both domains of the result FIFOs may drop the results held in them. The bench
+    // checks that only the last ones in order are dropped.
+    function void allow_fifo_drop(int unsigned tracks[$]);
+      foreach (tracks[index])
+        if (entries.exists(tracks[index]) && entries[tracks[index]].state == OUTSTANDING) begin
+          if (entries[tracks[index]].unseen_group >= 0) unseen_outstanding--;
+          entries[tracks[index]].state = MAY_BE_LOST;
+          pending--;
+        end
+    endfunction
+
     function void check_result(result_t seen, real now);
       query_entry entry;
       bit ok;
@@ -988,6 +999,7 @@ package tha_model;
                                   entry.lookup_low)};
         end
         if (first != null) line = {line, "; expected ", first.text()};
+        else if (entry.targets.size() > 0) line = {line, "; expected status 2 (crossing retired before the lookup)"};
         fail(line);
       end
       if (trace)

@@ -162,7 +162,7 @@ module tha_ingest
 
   always_comb begin
     for (int k = 0; k < LINKS; k++) begin
-      quiet_counting[k] = started & any_waiting & ~close & ~present[k] & ~later[k];
+      quiet_counting[k] = started & link_enable[k] & any_waiting & ~close & ~present[k] & ~later[k];
       timeout[k] = quiet_counting[k] & quiet[k] == 8'hff;
     end
   end

@@ -51,7 +51,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=latency", "+test=reset_fe", "+test=reset_core", "+test=reset_ro", "+test=links", "+test=ring", "+test=queue_full", "+test=wrap", "+test=ties", "+test=inclusive_cut"]
+    "plusargs": ["+test=workload", "+test=latency", "+test=reset_fe", "+test=reset_core", "+test=reset_ro", "+test=links", "+test=ring", "+test=queue_full", "+test=wrap", "+test=ties", "+test=inclusive_cut", "+test=reset_overlap"]
   },
   "spec": "doc/interface.rst",
   "model": "tb/tha_model.sv",

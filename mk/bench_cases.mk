@@ -42,17 +42,19 @@ endef
 # The strict cut of Release 1.2, an inclusive cut that also scores the absent hit, and the
 # RTL of Release 2.0 with its four faults: results lost in a readout reset, FIFOs out of step
 # after resets that meet, a link taken for silent while held back, and a query answered
-# from a crossing 1,024 after its own.
+# from a crossing 1,024 after its own; and a quiet count that also runs while its link is
+# disabled.
 REFILL_FAILING = $(foreach ready,ready_high ready_low_first ready_low_third,$(foreach phase,0 1 2 3 4 5 6 7,$(ready)_phase$(phase)))
 
 check-cases-bench: $(BENCH_CASES)/exclusive_cut/rtl $(BENCH_CASES)/inclusive_cut_absent_scored/rtl \
-                   $(BENCH_CASES)/release_2_0_rtl/rtl
+                   $(BENCH_CASES)/release_2_0_rtl/rtl $(BENCH_CASES)/quiet_count_while_disabled/rtl
 	$(call bench_expect_failure,exclusive_cut,inclusive_cut,saturated_alone saturated_with_others half_pair at_cut cut_zero cut_change)
 	$(call bench_expect_failure,inclusive_cut_absent_scored,inclusive_cut,half_pair)
 	$(call bench_expect_failure,release_2_0_rtl,reset_ro_refill,$(REFILL_FAILING),no result for query)
 	$(call bench_expect_failure,release_2_0_rtl,reset_overlap,results_core_after_ro results_ro_after_core links_fe_after_core links_core_after_fe,no query carries|unknown bits|wrong result at|twice)
-	$(call bench_expect_failure,release_2_0_rtl,silent_held,held_bank slow_link)
+	$(call bench_expect_failure,release_2_0_rtl,silent_held,held_bank slow_link enabled_again)
 	$(call bench_expect_failure,release_2_0_rtl,long_wait,wait_1024 wait_1140 wait_2100)
+	$(call bench_expect_failure,quiet_count_while_disabled,silent_held,enabled_again)
 
 # the RTL of Release 2.0 as a patch on the current RTL, made from the history
 RELEASE_2_0_COMMIT = 8772a29
@@ -66,7 +68,7 @@ release-2-0-patch:
 # The runs of the sign-off configuration's second bench entry, which sign-off counts for
 # coverage and mutants but does not run itself, since one bench takes at most twelve runs.
 BENCH_RUNS = $(BUILD)/bench_runs
-EXTRA_RUNS = reset_ro_refill reset_overlap silent_held long_wait
+EXTRA_RUNS = reset_ro_refill silent_held long_wait
 
 check-bench-runs:
 	@mkdir -p $(BENCH_RUNS)

@@ -105,13 +105,13 @@ from = ["rst_core_n", "rst_fe_n", "rst_ro_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronisers, so in shift the tester drives the register resets straight from the pins"
 
-# The runs of the four reset, time-out and wait cases stand here because sign-off takes at
-# most twelve runs in one bench. They count for coverage and mutants; make check-bench-runs
-# runs them on the RTL in CI and in make signoff.
+# Three runs stand here because sign-off takes at most twelve runs in one bench. They count
+# for coverage and mutants, and make check-bench-runs runs them on the RTL in CI and in make
+# signoff.
 [[extra_bench]]
 top = "alrakis_tha_tb"
 files = ["tb/tha_model.sv", "tb/alrakis_tha_tb.sv"]
-plusargs = ["+test=reset_ro_refill", "+test=reset_overlap", "+test=silent_held", "+test=long_wait"]
+plusargs = ["+test=reset_ro_refill", "+test=silent_held", "+test=long_wait"]
 
 [[inserted]]
 hold = { scan_en = 0 }

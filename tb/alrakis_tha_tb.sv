@@ -2343,6 +2343,64 @@ module alrakis_tha_tb;
     wait_results(2000);
   endtask
 
+  // Link 3 is disabled while link 2 stops after crossing K and links 0 and 1 run ahead to K + 11.
+  // Link 3 is enabled again 160 cycles after the last word of link 2, and its hit of K + 2 comes
+  // 180 cycles after the packet, inside its own 256 cycles. Link 2 is silent by then, so only
+  // link 3 holds the close of K, and the hit must be stored.
+  task automatic enabled_round(int crossing);
+    real last_word;
+    real enable_time;
+    real resume;
+
+    // link 3 out of the close rule
+    send_config(1, 4'b0111);
+    wait_links_idle();
+    wait_core(50);
+
+    // K on links 0 to 2, links 0 and 1 beyond the window
+    for (int link = 0; link < 3; link++)
+      repeat (2) send_hit(link, crossing, random.range(0, 4095), random.range(0, 63), random.range(0, 31));
+    for (int link = 0; link < 2; link++)
+      for (int number = crossing + 1; number <= crossing + 11; number++) send_marker(link, number);
+    while (link_queue[2].size() > 0 || link_presented[2]) @(posedge clk_fe);
+    last_word = link_last_transfer[2];
+
+    // link 3 enabled again during the wait
+    while ($realtime < last_word + 160 * core_period) @(posedge clk_core);
+    send_config(1, 4'hf);
+    while (link_queue[0].size() > 0 || link_presented[0]) @(posedge clk_fe);
+    enable_time = config_data_time;
+    if (enable_time < last_word || enable_time > last_word + 200 * core_period)
+      bench_fail("bench: the enable packet came too late");
+    resume = enable_time + 180 * core_period;
+    push_word(3, hit_word(crossing + 2, random.range(0, 4095), random.range(0, 63), random.range(0, 31)),
+              crossing + 2, resume);
+    for (int number = crossing + 3; number <= crossing + 11; number++)
+      push_word(3, marker_word(number), number, resume);
+
+    // link 2 silent, K to K + 10 closed by link 3
+    while ($realtime < last_word + 256 * core_period) @(posedge clk_core);
+    model.set_silent(4'b0100, last_word + 256 * core_period, last_word + 384 * core_period);
+    wait_links_idle();
+    while ($realtime < last_word + 500 * core_period) @(posedge clk_core);
+    zero_weight_query(crossing);
+    zero_weight_query(crossing + 2);
+    issue(crossing + 2, STYLE_NEAR);
+    wait_results(2000);
+
+    // link 2 back on the open crossing
+    model.update_closure($realtime);
+    model.clear_silent();
+    send_hit(2, crossing + 11, random.range(0, 4095), random.range(0, 63), random.range(0, 31));
+    wait_links_idle();
+    wait_core(20);
+    for (int link = 0; link < 4; link++) send_marker(link, crossing + 12);
+    wait_links_idle();
+    wait_core(100);
+    zero_weight_query(crossing + 11);
+    wait_results(2000);
+  endtask
+
   task automatic test_silent_held();
     int crossing;
     power_up(0);
@@ -2363,6 +2421,11 @@ module alrakis_tha_tb;
 
     cut_case("stopped_link");
     stopped_round(crossing);
+    crossing += 9;
+    cut_case_done();
+
+    cut_case("enabled_again");
+    enabled_round(crossing);
     cut_case_done();
     finish_run();
   endtask

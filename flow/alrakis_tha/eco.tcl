@@ -476,6 +476,98 @@ detailed_route -output_drc $report_dir/5_1_eco.drc.rpt \
 set eco_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 source $::env(ROUTED_REPAIR_HOOK)
 
+# A scheduled pin whose trim cells were chosen on estimated wires can land elsewhere once
+# they are routed: one bank clk1 pin went from 4.09 to 4.26 ns, past the window. On
+# sign-off's parasitics such a pin takes its trim cells' sizes again, without new cells.
+proc scheduled_misses {} {
+  global clocks trim_latest trim_tolerance offset_tolerance
+  set misses {}
+  foreach clock $clocks {
+    lassign [arrival_spread [register_pins $clock] $clock] earliest mean latest
+    foreach pin [memory_clock_pins $clock] {
+      set arrival [clock_arrival $pin $clock]
+      set error [expr {$arrival - $mean - [planned_offset $pin]}]
+      if {$arrival > $trim_latest || abs($error) > $offset_tolerance - $trim_tolerance} {
+        lappend misses [list $clock $pin]
+      }
+    }
+  }
+  return $misses
+}
+
+proc resize_scheduled_trims {misses} {
+  global trim_cells second_trim_cells trim_latest
+  foreach miss $misses {
+    lassign $miss clock pin
+    lassign [arrival_spread [register_pins $clock] $clock] earliest mean latest
+    set target [expr {$mean + [planned_offset $pin]}]
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    if {![string match clock_delay* [get_full_name $driver]]} {
+      continue
+    }
+    # a second cell from the first trim drives the delay cell's input
+    set front_pin [get_pins -quiet -of_objects [get_nets -of_objects [get_pins [get_full_name $driver]/A]] \
+      -filter "direction == output"]
+    set second [get_cells -quiet -of_objects $front_pin]
+    if {$second ne "" && ![string match *_second* [get_full_name $second]]} {
+      set second ""
+    }
+    set fronts [expr {$second eq "" ? {{}} : $second_trim_cells}]
+    set error [expr {[clock_arrival $pin $clock] - $target}]
+    set best [list [expr {$second eq "" ? "" : [get_property $second ref_name]}] [get_property $driver ref_name]]
+    set best_error $error
+    set best_late [expr {$target + $error > $trim_latest}]
+    unset_dont_touch $driver
+    if {$second ne ""} {
+      unset_dont_touch $second
+    }
+    foreach front $fronts {
+      if {$front ne ""} {
+        replace_cell $second $front
+      }
+      foreach cell $trim_cells {
+        replace_cell $driver $cell
+        set trial [expr {[clock_arrival $pin $clock] - $target}]
+        set late [expr {$target + $trial > $trim_latest}]
+        if {$late < $best_late || ($late == $best_late && abs($trial) < abs($best_error))} {
+          set best [list $front $cell]
+          set best_error $trial
+          set best_late $late
+        }
+      }
+    }
+    lassign $best front cell
+    if {$front ne ""} {
+      replace_cell $second $front
+    }
+    replace_cell $driver $cell
+    # where even the smallest pair lands past the window, the second cell goes again
+    if {$best_late && $second ne ""} {
+      set second_name [get_full_name $second]
+      remove_buffers $second
+      set second ""
+      set front "without $second_name"
+      foreach trial_cell $trim_cells {
+        replace_cell $driver $trial_cell
+        set trial [expr {[clock_arrival $pin $clock] - $target}]
+        set late [expr {$target + $trial > $trim_latest}]
+        if {$late < $best_late || ($late == $best_late && abs($trial) < abs($best_error))} {
+          set cell $trial_cell
+          set best_error $trial
+          set best_late $late
+        }
+      }
+      replace_cell $driver $cell
+    }
+    if {$second ne ""} {
+      set_dont_touch $second
+    }
+    set_dont_touch $driver
+    puts [format "eco: %s from %+.3f to %+.3f ns off plan with %s %s on sign-off's parasitics" \
+      [get_full_name $pin] $error $best_error $front $cell]
+  }
+}
+
 # Rounds on sign-off's parasitics, each routed incrementally. Setup is repaired until it
 # keeps 0.05 ns at ss, the release's aim, with some to spare.
 set signoff_rounds 3
@@ -489,14 +581,17 @@ for {set round 1} {$round <= $signoff_rounds} {incr round} {
   set hold [worst_slack -min -scene ff]
   set slow_clock_pins [clock_slew_misses $round_slew_aim]
   set electrical [electrical_misses]
-  puts [format "eco: round %d on sign-off's parasitics: setup %.3f ns, hold %.3f ns, %d clock nets over %.2f ns of slew, %d slew and capacitance misses" \
-    $round $setup $hold [llength $slow_clock_pins] $round_slew_aim $electrical]
-  if {$setup >= $round_setup_target && $hold >= 0 && [llength $slow_clock_pins] == 0 && $electrical == 0} {
+  set schedule_misses [scheduled_misses]
+  puts [format "eco: round %d on sign-off's parasitics: setup %.3f ns, hold %.3f ns, %d clock nets over %.2f ns of slew, %d slew and capacitance misses, %d scheduled pins off plan or late" \
+    $round $setup $hold [llength $slow_clock_pins] $round_slew_aim $electrical [llength $schedule_misses]]
+  if {$setup >= $round_setup_target && $hold >= 0 && [llength $slow_clock_pins] == 0 && $electrical == 0 \
+      && [llength $schedule_misses] == 0} {
     break
   }
   set before [instance_states]
   global_route -start_incremental
   set mended_nets [mend_clock_slew $slow_clock_pins]
+  resize_scheduled_trims $schedule_misses
   # A few slew misses are mended by upsizing their drivers first. Design repair adds
   # buffers, whose new nets the incremental route may take the long way: in one build
   # a buffer 150 um from its load drove 0.38 pF, and setup fell from +0.08 to -1.16 ns.

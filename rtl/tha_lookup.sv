@@ -143,9 +143,12 @@ module tha_lookup
   assign leave = (load_request & load_valid) | (lookup_result_valid & lookup_result_ready);
   assign head_leave = leave;
 
-  // issue counts only a leave that is certain from registered state, to keep
-  // the index and head paths free of the arbiter grant
-  assign leave_safe = head_ready & (searched ? load_room : lookup_result_ready);
+  // Issue counts only a leave that is certain from registered state, to keep
+  // the index and head paths free of the arbiter grant. It asks for room on
+  // both sides, so that the index and retirement compares of the head slot
+  // stay off the enables of the slots' clock gates, whose copies lie across
+  // the die.
+  assign leave_safe = head_ready & load_room & lookup_result_ready;
   assign issue = head_valid & (~(&occupied) | leave_safe);
 
   assign index_rd_en = issue;

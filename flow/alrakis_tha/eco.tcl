@@ -559,10 +559,22 @@ proc resize_scheduled_trims {misses} {
       }
       replace_cell $driver $cell
     }
+    # and where the smallest delay cell alone is still past it, the delay cell goes too
+    if {$best_late && $second eq ""} {
+      set driver_name [get_full_name $driver]
+      remove_buffers $driver
+      set error_without [expr {[clock_arrival $pin $clock] - $target}]
+      puts [format "eco: %s %+.3f ns off plan without %s" [get_full_name $pin] $error_without $driver_name]
+      set best_error $error_without
+      set cell "no delay cell"
+      set driver ""
+    }
     if {$second ne ""} {
       set_dont_touch $second
     }
-    set_dont_touch $driver
+    if {$driver ne ""} {
+      set_dont_touch $driver
+    }
     puts [format "eco: %s from %+.3f to %+.3f ns off plan with %s %s on sign-off's parasitics" \
       [get_full_name $pin] $error $best_error $front $cell]
   }

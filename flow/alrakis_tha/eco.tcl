@@ -136,13 +136,34 @@ proc mend_clock_slew {nets} {
     set feeder [lindex [lmap iterm [$input_net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
     set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
     if {$feeder eq "" || ![string match *_clock_mux.u_mux [[$feeder getInst] getName]]} {
-      # A branch net of the builder's tree takes a repeater for the loads on the side
-      # of its slowest pin only, so the other branches keep their delay.
+      # A branch net of the builder's tree gives the loads on the side of its slowest pin
+      # to a copy of its driver, fed from the same net, so that they keep the number of
+      # stages. A repeater in series put those loads 0.47 ns later than the rest and
+      # the clk_fe skew at 0.93 ns.
       set loads [far_side_loads $driver $loads]
       if {[llength $loads] == 0} {
         puts "eco: clock net [$net getName] behind $master has no loads beyond its driver, left as it is"
         continue
       }
+      set block [ord::get_db_block]
+      set x_mean [expr {[tcl::mathop::+ {*}[lmap iterm $loads {lindex [flop_location [$iterm getInst]] 0}]] / [llength $loads]}]
+      set y_mean [expr {[tcl::mathop::+ {*}[lmap iterm $loads {lindex [flop_location [$iterm getInst]] 1}]] / [llength $loads]}]
+      lassign [flop_location $driver] x0 y0
+      set copy [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_copy"]
+      $copy setLocation [expr {int($x0 + $::root_repeater_share * ($x_mean - $x0))}] \
+        [expr {int($y0 + $::root_repeater_share * ($y_mean - $y0))}]
+      $copy setPlacementStatus PLACED
+      [$copy findITerm A] connect $input_net
+      set copy_net [odb::dbNet_create $block "[$net getName]_copy"]
+      $copy_net setSigType CLOCK
+      [$copy findITerm X] connect $copy_net
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      lappend changed $net $input_net $copy_net
+      puts [format "eco: clock net %s gives %d loads to a copy of its driver %s" [$net getName] [llength $loads] [$driver getName]]
+      continue
     }
     set x_mean [expr {[tcl::mathop::+ {*}[lmap iterm $loads {lindex [flop_location [$iterm getInst]] 0}]] / [llength $loads]}]
     set y_mean [expr {[tcl::mathop::+ {*}[lmap iterm $loads {lindex [flop_location [$iterm getInst]] 1}]] / [llength $loads]}]

@@ -196,10 +196,14 @@ register, takes up to three delay cells. The memory clock pins are then
 trimmed to the mean and the schedule. Each trim takes the delay cell or delay
 gate whose arrival lies nearest the plan and inside the window less 0.02 ns,
 and a second cell in front of it where no single cell lands within the
-tolerance. In Release 2.0 the mean of the core registers came 0.07 ns later
-than in 1.2, which leaves the bank ``clk1`` plan 0.04 ns from the window's end,
-and ``u_bank[0].u_bank.u_sram_first.u_macro/clk1`` took such a pair (run
-record Release 2.0 closure).
+tolerance. The trim cells are chosen on estimated wires, so every repair round
+on sign-off's parasitics sizes them again for any scheduled pin that lies past
+the window less 0.02 ns or off plan by more than the tolerance, still taking a
+size inside the window first. Where even the smallest cells leave the pin past
+the window, the second cell is taken out, and then the delay cell. The bank
+``clk1`` pins are planned 0.5 ns after the mean of the core registers, so with
+a mean over 3.68 ns the plan itself lies past the window, and these pins land
+early by up to the tolerance.
 
 A branch net of the builder's ``clk_fe`` and ``clk_ro`` trees whose far pins
 pass 0.49 ns of slew on sign-off's parasitics takes a repeater for the loads
@@ -216,21 +220,13 @@ in Release 1.2, reach up to 4.38 ns late (4.27 ns in Release 1.1).
 Realized offsets
 ----------------
 
-On Release 2.0 (``make signoff`` on a clean checkout of commit ``006bd31``)
-the project's clock check reads ``clk_core`` registers at 3.285 to 3.848 ns
-(mean 3.657 ns, skew 0.563 ns), the memory clock pins at 3.615 to 4.160 ns,
-``clk_fe`` at 3.547 to 4.138 ns (skew 0.591 ns) and ``clk_ro`` at 3.562 to
-3.611 ns (skew 0.049 ns). The worst bank ``clk1`` pin,
-``u_bank[2].u_bank.u_sram_first.u_macro/clk1``, lies 0.041 ns from plan.
-The table below is that of Release 1.2.
-
 The figures below are at ss on sign-off's parasitics of the routed layout, as the
 ECO stage extracts them (``build/alrakis_tha/reports/5_1_eco.clock.rpt``), on
-the build of the Release 1.2 sign-off (commit ``979d7f2``). The offset counts
-from the mean of the unscheduled ``clk_core`` registers, 3.590 ns. The
+the build of the Release 2.1 sign-off (commit ``4a04c53``). The offset counts
+from the mean of the unscheduled ``clk_core`` registers, 3.529 ns. The
 project's clock check, on sign-off's own SPEF of the same layout, finds the
 worst scheduled sink, ``u_bank[1].u_bank.u_sram_second.u_macro/clk1``,
-0.086 ns from plan, within the 0.15 ns tolerance.
+0.095 ns from plan, within the 0.15 ns tolerance.
 
 .. list-table::
    :header-rows: 1
@@ -240,52 +236,52 @@ worst scheduled sink, ``u_bank[1].u_bank.u_sram_second.u_macro/clk1``,
      - offset
      - from plan
    * - ``u_bank[0].u_bank.u_sram_first.u_macro/clk1``
-     - 4.064 ns
-     - +0.473 ns
-     - -0.027 ns
+     - 3.984 ns
+     - +0.455 ns
+     - -0.045 ns
    * - ``u_bank[0].u_bank.u_sram_second.u_macro/clk1``
-     - 4.018 ns
-     - +0.428 ns
-     - -0.072 ns
+     - 3.960 ns
+     - +0.431 ns
+     - -0.069 ns
    * - ``u_bank[1].u_bank.u_sram_first.u_macro/clk1``
-     - 4.065 ns
-     - +0.474 ns
-     - -0.026 ns
+     - 3.994 ns
+     - +0.464 ns
+     - -0.036 ns
    * - ``u_bank[1].u_bank.u_sram_second.u_macro/clk1``
-     - 4.176 ns
-     - +0.586 ns
-     - +0.086 ns
+     - 4.124 ns
+     - +0.595 ns
+     - +0.095 ns
    * - ``u_bank[2].u_bank.u_sram_first.u_macro/clk1``
-     - 4.058 ns
-     - +0.468 ns
-     - -0.032 ns
-   * - ``u_bank[2].u_bank.u_sram_second.u_macro/clk1``
      - 4.047 ns
-     - +0.457 ns
-     - -0.043 ns
+     - +0.518 ns
+     - +0.018 ns
+   * - ``u_bank[2].u_bank.u_sram_second.u_macro/clk1``
+     - 4.053 ns
+     - +0.524 ns
+     - +0.024 ns
    * - ``u_bank[3].u_bank.u_sram_first.u_macro/clk1``
-     - 4.063 ns
-     - +0.473 ns
-     - -0.027 ns
+     - 4.037 ns
+     - +0.508 ns
+     - +0.008 ns
    * - ``u_bank[3].u_bank.u_sram_second.u_macro/clk1``
-     - 4.136 ns
-     - +0.546 ns
-     - +0.046 ns
+     - 4.025 ns
+     - +0.496 ns
+     - -0.004 ns
 
-The unscheduled memory clock pins lie from -0.143 ns
-(``u_query_queue.u_queue[1].u_sram.u_macro/clk0``) to +0.122 ns
-(``u_query_queue.u_queue[0].u_sram.u_macro/clk0``) from the same mean, 3.447
-to 3.713 ns. The core registers lie at 3.278 to 3.795 ns, 0.517 ns of skew
-(the clock check reads 3.277 to 3.794 ns and 0.518 ns on sign-off's SPEF);
-the ``clk_fe`` registers at 3.446 to 3.650 ns and the ``clk_ro`` registers
-at 3.531 to 3.569 ns. Every sink of the three trees lies inside the window.
-The clock pins of the 1,564 ``clk_core`` gate cells, which the clock check
-does not hold to the window (Design review, P3), lie at 2.677 to 3.369 ns:
-a copy over leaf buffers sees its clock a leaf stage before its registers.
+The unscheduled memory clock pins lie from -0.111 ns
+(``u_query_queue.u_queue[0].u_sram.u_macro/clk0``) to +0.140 ns
+(``u_query_queue.u_queue[2].u_sram.u_macro/clk1``) from the same mean, 3.418
+to 3.669 ns. The core registers lie at 3.275 to 3.817 ns, 0.542 ns of skew
+(the clock check reads 3.273 to 3.816 ns and 0.543 ns on sign-off's SPEF);
+the ``clk_fe`` registers at 3.311 to 3.781 ns and the ``clk_ro`` registers at
+3.657 to 3.723 ns. Every sink of the three trees lies inside the window. The
+clock pins of the ``clk_core`` gate cells are not held to the window (Design
+review, P3) and were not read on this layout.
 
 The window and the offsets are targets at ss only. For information, the
 project's clock check was also run with the tt and ff libraries on sign-off's
-tt and ff parasitics of the same layout:
+tt and ff parasitics of the Release 1.2 layout; it was not run so on this
+one:
 
 .. list-table::
    :header-rows: 1

@@ -18,7 +18,10 @@ review of the same kind, which gave the cases P1 to P4. The case E1 is a fault o
 of Release 1.2, which the ECO of Release 1.3 fixes. The changes of Release 2.0
 (spare cells, the outline and pins held, and the copy of ``run`` for
 ``q_ready``) had one independent review of the same kind, which gave the
-cases B1 to B12. The fix is in the plan and the
+cases B1 to B12. The mends of Release 2.1 (the readout port that closes one
+edge after ``run``, the clear handshake of the FIFOs between two domains, the
+silent-link count of each link and the marking of stale queries) had one
+independent review of the same kind, which gave the cases M1 and M2. The fix is in the plan and the
 Specification, and the last column names the testbench run (``+test=NAME``)
 or the flow run that covers it. No requirement was eased.
 
@@ -522,3 +525,27 @@ or the flow run that covers it. No requirement was eased.
      - None: older than this release, and the bench drives the pins away
        from the clock edges.
      - not tested
+   * - M1
+     - The quiet count of a link also ran while the link was disabled. Links 0
+       to 2 enabled and link 3 disabled, link 2 stops after crossing 9 and
+       links 0 and 1 run ahead to crossing 20, so the close waits from core
+       cycle 130; link 3 is enabled at cycle 296 and marked silent at cycle
+       385, 89 cycles later, crossings 9 to 19 close without it, and its hit
+       of crossing 11, sent 159 cycles after the enable, is discarded. The
+       shared timer of Release 2.0 had the same fault.
+     - medium
+     - A link counts only while it is enabled (Interface, Crossings and hit
+       storage).
+     - ``silent_held``, case ``enabled_again``
+   * - M2
+     - At power-up the synchroniser stages start at any value, so ``run`` can
+       be high on the first one or two edges while the reset pin is low: a
+       FIFO pops an unknown word and ``ro_valid`` can be high then. Seen in 4
+       of 40 random starts of the review's own bench, all within the first
+       25 ns; the clear of the power-up reset aligns both pointers again.
+     - minor
+     - None in the design: the Interface (Resets) states that the ready and
+       valid outputs are ignored on the first two edges of each clock after
+       power-up.
+     - not tested by the project's bench, which starts from unknown values
+       in four states

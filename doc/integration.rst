@@ -8,84 +8,40 @@ timing view and parasitics for each of the corners ``ss_100C_1v60``,
 supplies, and the constraints of the functional and shift modes.
 
 Figures below come from ``make signoff`` on a clean checkout of commit
-``979d7f2``, Release 1.2 (run record Release 1.2 sign-off), unless another run
-or release is named.
-The block's open items are listed in the README and in ``signoff/pending``.
+``4a04c53``, Release 2.1 (run record Release 2.1 sign-off), unless another
+run is named. The block's open items are listed in the README and in
+``signoff/pending``.
 
-Release 2.0
------------
+Against Release 2.0
+-------------------
 
-Release 2.0 is a new base, laid out again from the RTL: the inclusive cut of
-Release 1.3 is in the RTL, spare cells stand over the standard-cell area
-(Spare cells), and ``q_ready`` is gated by its own copy of the core ``run``
-signal. The outline and every signal pin are those of Release 1.3, so the
-chip's floorplan and routing to the block stay as they are. Its views are
-built by ``make handoff`` as before, and ``make view-diff`` compares them
-with another release's.
+Release 2.1 is laid out again from the RTL, with the outline, every signal
+pin and the spare grid of Release 2.0, so the chip's floorplan and routing to
+the block stay as they are. Its views are built by ``make handoff``, and
+``make view-diff`` compares them with another release's.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - against Release 1.3
+     - against Release 2.0
    * - abstract LEF
      - the outline, the 391 pins (shape, layer, direction and use) and the
-       obstructions equal; the antenna figures of 328 pins differ, since the
+       obstructions equal; the antenna figures of 327 pins differ, since the
        routing behind them is new
    * - Liberty, each corner
-     - written on a new layout, so every arc moved. At ss 732 of the 1,550
-       tables moved by more than 0.1 ns at their lightest index point (469
-       at tt, 263 at ff). The largest: the clock-to-output delay of
-       ``q_ready``, 1.0 to 1.5 ns shorter at ss, since the path no longer
-       runs through the fan-out of ``run``; the setup constraint of
-       ``rst_core_n``, 2.6 ns lower at ss, since the first synchroniser
-       stage stands nearer its pin; the ``clk_fe`` inputs, up to 1.0 ns
-       either way, since the placement and the ``clk_fe`` leaves (one of
-       them behind a new repeater) moved; the ``scan_out`` arcs, up to
-       1.8 ns later, since the ends of the chains stand elsewhere. The area
-       grew by 28,557 um\ :sup:`2`, with the spares and the new netlist.
+     - written on a new layout, so every arc moved. The setup constraint of
+       ``rst_core_n`` rose from -2.12 to +1.05 ns at ss (lightest index
+       point), since the first synchroniser stage of the core reset now
+       stands farther from its pin; it stays within the budget of one period.
+       The ``scan_out`` arcs moved by up to 2.8 ns with the ends of the
+       chains, and the output transitions of the ports are given on other
+       index points, with the largest changes at the heaviest loads. The
+       area is 4,156,976 um\ :sup:`2` (4,158,524).
    * - SDC of each mode
      - the same budgets, with reference registers chosen on the new layout
    * - GDS, DEF, netlists, parasitics
      - the new layout
-
-Release 1.3
------------
-
-Release 1.3 changes one rule of the resolver as an ECO on the routed
-database of Release 1.2: a hit is a candidate when chi <= ``CUT``, so the
-reset cut accepts every stored hit (Interface, Chi-square). Ports, pins, the
-outline, the placement of every cell of Release 1.2 and the clock trees are
-unchanged, and the block's port timing is unchanged within a few
-picoseconds, with one exception in the shift path. Its views are
-rebuilt from commit ``80654a8`` by ``make eco-handoff``, in
-``build/alrakis_tha_inclusive_cut/handoff`` under the same names.
-
-.. list-table::
-   :header-rows: 1
-
-   * - view
-     - against Release 1.2
-   * - abstract LEF
-     - equal to the byte
-   * - Liberty, each corner
-     - 10 of 1,550 tables moved. The clock-to-output arcs of ``scan_out[7]``
-       are up to 235 ps slower at ss (128 ps at tt, 78 ps at ff), because
-       the last register of chain 7, ``u_lanes[0].u_lane_pair.u_lane_first.chi_valid``,
-       now also drives a gate of the new logic. Every other arc moved by
-       less than 4 ps. The area grew by 1,175 um2.
-   * - SDC of each mode
-     - the same budgets, with reference registers chosen anew on the ECO
-       layout
-   * - GDS, DEF, netlists, parasitics
-     - the ECO layout
-
-On the ECO layout sign-off reads the same worst paths as on Release 1.2:
-setup +0.123 ns and recovery +0.151 ns at ss, hold +0.031 ns at ff, and
-+0.388 ns at ``q_ready``. The views check reads +0.029 ns at ``q_ready`` at
-ss. Power is 258.99 mW (258.86 mW) and the IR drop 0.40%. The insertion
-delays, skew and the bank ``clk1`` offset are those of Release 1.2 within
-2 ps (run record Release 1.3 sign-off).
 
 Outline and pins
 ----------------
@@ -158,18 +114,18 @@ its tree, placed beside the pin, which passes ``clk_scan`` instead while
      - 9.615 ns
      - north
      - 3.0 to 4.2 ns
-     - registers 3.28 to 3.79 ns, memory clock pins 3.45 to 4.18 ns, on
+     - registers 3.27 to 3.82 ns, memory clock pins 3.42 to 4.12 ns, on
        sign-off's parasitics
    * - ``clk_fe``
      - 12.5 ns
      - west
      - 3.0 to 4.2 ns
-     - registers 3.45 to 3.65 ns on sign-off's parasitics
+     - registers 3.31 to 3.78 ns on sign-off's parasitics
    * - ``clk_ro``
      - 12.5 ns
      - east
      - 3.0 to 4.2 ns
-     - registers 3.53 to 3.57 ns on sign-off's parasitics
+     - registers 3.66 to 3.72 ns on sign-off's parasitics
    * - ``clk_scan``
      - 40 ns
      - south
@@ -180,14 +136,14 @@ The window is the one that the chip's top tree is built for, so that the block
 is balanced with its neighbours by the arrival at its clock pins. Every sink
 of the three trees lies inside it. The figures are insertion delays without
 the on-chip variation derates, the mean of the early and late arrival under
-the constraints' 5% derates; the late arrivals of the bank ``clk1`` pins reach
-4.38 ns. The views give each clock's insertion delay at their clock pins
+the constraints' 5% derates; the late arrivals of the bank ``clk1`` pins lie
+5% after these figures. The views give each clock's insertion delay at their clock pins
 (``min_clock_tree_path`` and ``max_clock_tree_path``).
 
 The clock schedule has one offset inside the block: the ``clk1`` pins of the
 eight bank macros arrive 0.5 ns after the mean of the core registers. The
 Clock schedule document gives the offset, its sinks and the path that needs
-it. The offset is realised within 0.086 ns of plan on sign-off's parasitics,
+it. The offset is realised within 0.095 ns of plan on sign-off's parasitics,
 against a tolerance of 0.15 ns. The chip sees it only through the views.
 
 Port budgets
@@ -299,37 +255,14 @@ on outputs, and for hold the other way round. ``make check-views`` compares
 every view with the flat block in this way and fails on a port slack that
 differs by more than 0.05 ns.
 
-At ss the views check reads at least +0.352 ns (``scan_out[6]``) of setup at every port of
-the flat block of Release 2.0, with ``q_ready`` at +0.922 ns, and each view
-agrees with it within 8 ps. In Releases 1.2 and 1.3 the worst port
-was ``q_ready`` at +0.028 ns, for the cause below. Sign-off's
-output checks read more than this rule, because they take the reference
-register's late clock arrival for the required time where this rule takes
-the early one (run record Hand-off parasitics from sign-off's extraction).
-
-In Releases 1.2 and 1.3 the margin of ``q_ready`` had fallen because of two
-hold cells on its port net.
-The path starts at the core reset synchroniser's last stage, whose clock
-arrives at 3.748 ns, and runs through the reset fan-out, the output gate, the
-port buffer and the cells ``hold61462`` (``clkbuf_1``, 0.143 ns) and
-``hold60699`` (``buf_1``, 0.410 ns at 0.41 ns of slew into the 20 fF load).
-The data arrive at 8.398 ns against a required time of 8.426 ns, which is
-the period less the uncertainty and an output delay of 4.3 ns less the early
-arrival, 3.411 ns, of the reference register. The hold repair of the routing
-stage added both cells. On the estimate of that stage the reference register's
-late clock came 0.356 ns after the early clock of the launching register at
-ff, which left the hold check of the port at +0.078 ns, near the repair's
-margin. With both cells taken out of the final netlist, the check reads
-+0.390 ns, so they account for 0.36 of the 0.42 ns that the port lost since
-Release 1.1. The reference register's early arrival moved about 0.08 ns
-later, in the port's favour. The remaining 0.06 ns was not split between the
-launch clock and the data path, since the Release 1.1 database was not
-rebuilt for this. Read the same way with the cells taken out, the hold
-check of the port at ff keeps +0.175 ns. Sign-off read +0.387 ns at this
-port. From Release 2.0 the output gate of ``q_ready`` takes its own copy of
-``run`` from a mux beside the synchroniser, so the path no longer runs through
-the fan-out of ``run``, and the port keeps +0.922 ns under the same budget,
-whatever the hold repair puts on its net.
+At ss the views check reads at least +0.542 ns of setup at every port of
+the flat block, the least at ``q_ready``, and each view agrees with it within
+7 ps. Sign-off's output checks read more than this rule, because they take
+the reference register's late clock arrival for the required time where this
+rule takes the early one (run record Hand-off parasitics from sign-off's
+extraction). The output gate of ``q_ready`` takes its own copy of ``run`` from
+a mux beside the synchroniser, so its path does not run through the fan-out
+of ``run`` across the die.
 
 Each reset input is timed at the chip as an input with 0 ns input delay
 against its own clock, and with no hold check. This stands for the block's
@@ -356,10 +289,13 @@ the release act on the domain's clock edges. The clock of a domain must run
 while its reset is low. Every reset must be held low for at least 8 cycles of
 every clock, and at power-up all three are low together.
 
-Within two rising edges after a reset input falls, the domain stops every
-transfer and its ready and valid outputs are low. They stay low until at
-least the third rising edge after the input rises. A transfer offered in the
-first cycle after that is taken as soon as the ready or valid output is high.
+Within three rising edges after a reset input falls, the link and core
+domains stop every transfer and their ready outputs are low, and within four
+the readout does, whose ``ro_valid`` stays high one edge longer so that a word
+loaded on the domain's last edge is offered once. A link word or query
+transferred on those edges may be lost. The outputs stay low until at least
+the third rising edge after the input rises. A transfer offered in the first
+cycle after that is taken as soon as the ready or valid output is high.
 
 .. list-table:: A reset of one domain alone
    :header-rows: 1
@@ -378,13 +314,15 @@ first cycle after that is taken as soon as the ready or valid output is high.
      - link words wait in the link FIFOs, the result FIFOs deliver what they
        hold
    * - ``rst_ro_n``
-     - the output register, whose word is lost, ``ro_valid`` low
+     - the output register, whose word is lost if it was offered and not
+       transferred, ``ro_valid`` low
      - results stay in the result FIFOs and leave once the reset ends
 
-The pointers of a FIFO between two domains, and the turn of the two result
-FIFOs, are cleared only while both of its domains are in reset, so the side
-that keeps running never sees a pointer jump. The Interface document (Resets)
-gives the full rules.
+The FIFOs between two domains are cleared only when the resets of both their
+domains overlap, and then on both sides inside one handshake, so the side that
+keeps running never sees a pointer jump and result order is kept. After
+overlapping resets the first transfer can take up to 8 cycles of the slower
+clock longer. The Interface document (Resets) gives the full rules.
 
 ``test_mode`` may change only while all three resets are low. Under
 ``test_mode`` the synchronisers are bypassed and each reset pin drives the
@@ -409,18 +347,18 @@ at up to 25 MHz.
      - flops
    * - 0
      - ``clk_fe``
-     - 2,379
+     - 2,374
    * - 1
      - ``clk_ro``
-     - 169
+     - 170
    * - 2 to 7
      - ``clk_core``, one stripe of the die each, west to east
-     - 2,434 each, but 2,433 in the chain whose ``scan_in`` stands furthest
+     - 2,444 each, but 2,440 in the chain whose ``scan_in`` stands furthest
        east (``scan_in[7]`` in the current pin placement)
 
-The lengths follow from the 17,151 flops of the synthesized netlist of the
-frozen RTL and the stitching rules. Chains 0 and 1 take every flop of their
-tree. The 14,603 ``clk_core`` flops are sorted by position from west to east
+The lengths follow from the 17,204 flops of the synthesized netlist and the
+stitching rules. Chains 0 and 1 take every flop of their tree. The 14,660
+``clk_core`` flops are sorted by position from west to east
 and cut into six stripes of equal count, handed out in the order of the scan
 inputs along the south edge, and the last stripe takes what remains. After the
 clock trees each chain is reordered by clock leaf and keeps its flops. Every
@@ -432,7 +370,8 @@ cycle (``test_mode`` at 1 and ``scan_en`` at 0) is not timed by the block's
 constraints.
 
 After shift, hold the reset pins low for three edges of each clock once
-``test_mode`` has fallen. The synchronisers are on the chains, so a shift can
+``test_mode`` has fallen, and ignore the ready and valid outputs on the first
+two edges of each clock, where they may be high. The synchronisers are on the chains, so a shift can
 leave their first stages at 1, and ``run`` then stays high until the next edge
 while the third stage still holds the logic in reset (Design review, B4).
 
@@ -440,7 +379,7 @@ Spare cells
 -----------
 
 The standard-cell area holds 151 groups of spare cells, 2,416 cells and
-20,971 um\ :sup:`2` in all (2.0% of the standard cells), for fixes that are
+20,971 um\ :sup:`2` in all (1.9% of the standard cells), for fixes that are
 made in metal only. Each group holds two inverters, two NAND2, two NOR2, one
 AND2, OR2, XOR2, MUX2, AOI21, OAI21 and ``buf_4``, two ``sdfrtp_1``
 flip-flops and one ``conb_1`` tie cell (Specification, Spare cells). The groups
@@ -500,10 +439,10 @@ more drop inside the block than measured.
 
 The static IR-drop limit is 3% of 1.80 V (54 mV) on each rail, and the drops
 of the chip grid and of the block add. The block's static drop was measured at
-7.24 mV (0.40%) on VGND and 7.23 mV (0.40%) on VPWR at the typical corner, with
-258.9 mW in the block and 5 mW in each memory, on the Release 1.2 layout. This
-level takes 0.40 points of the 3%, which leaves 2.60% (46.8 mV) to the chip's
-grid up to the block's edge pins. The 5 mW for each
+7.24 mV (0.40%) on VGND and 7.72 mV (0.43%) on VPWR at the typical corner, with
+259.9 mW in the block and 5 mW in each memory. This level takes 0.43 points
+of the 3%, which leaves 2.57% (46.3 mV) to the chip's grid up to the block's
+edge pins. The 5 mW for each
 memory is the specification's figure, not a measurement.
 
 Memories

@@ -125,7 +125,9 @@ high.
 
 In operation ``test_mode`` and ``scan_en`` are held at 0, ``scan_in`` is
 ignored and ``scan_out`` carries no function. ``test_mode`` may change only
-while all three reset inputs are low.
+while all three reset inputs are low. On the first two edges of each clock
+after ``test_mode`` falls the ready and valid outputs may be high and are
+ignored.
 
 Hit link words
 --------------
@@ -176,10 +178,15 @@ Bits that the tables do not name are ignored. A link that has no hit in a
 crossing sends a marker for it, so every enabled link delivers at least one
 word for every crossing. The words of one link must be in crossing order: a
 word never has a crossing earlier than the word before it on the same link.
-A link may skip crossings, as it does after a link reset.
+A link may skip crossings, as it does after a link reset, but never to a
+crossing 128 or more after the oldest open crossing: such a word is discarded
+as a word of a closed crossing. After a link reset of 128 crossings (3.2 us)
+or more, each link resumes with a marker for every crossing from the one
+after its last word before the reset, or ``rst_core_n`` is applied before the
+links send again, so that their first word opens a new crossing.
 
-Configuration words are taken from link 0 only and are discarded on links 1
-to 3. They are split off at the input of link 0, so a packet is never held
+Configuration words are taken from link 0, whether or not it is enabled, and
+are discarded on links 1 to 3. They are split off at the input of link 0, so a packet is never held
 behind a waiting hit, and they do not count as delivery for any crossing.
 
 Configuration
@@ -217,14 +224,20 @@ the table does not list are ignored. There are no read-back registers.
      - signed offset added to the hit times of link 0 to 3
 
 The registers are reset by ``rst_core_n``. A value takes effect at most 32
-core cycles after the data word is transferred on link 0. A query takes the
+core cycles after the data word is transferred on link 0. A packet
+transferred while ``rst_core_n`` is low takes effect within 32 core cycles
+after the reset ends, unless ``rst_fe_n`` also falls before then. A packet
+transferred shortly before ``rst_core_n`` falls takes effect either before
+the reset, which then clears it, or after it. A query takes the
 cut that is in force when its search starts, so a change of ``CUT`` during a
 search never splits one query between two cuts. Which of the queries and hits
 in flight within those 32 cycles see the old or the new value is free.
 
 Words of a disabled link are discarded and do not count as delivery. A link
-that is enabled again takes part from its first word of a crossing that is
-still open, and its words of closed crossings are discarded.
+that is enabled again is in the close rule from the write of its enable bit,
+so the oldest open crossing waits for its next word or its time-out. It takes
+part from its first word of a crossing that is still open, and its words of
+closed crossings are discarded.
 
 Crossings and hit storage
 -------------------------
@@ -249,24 +262,40 @@ is free. At most 64 hits (32 pairs) are kept for a crossing. Later hits of that
 crossing are dropped, and the crossing is marked overflowed.
 
 A crossing closes when every enabled link has delivered a word of a later
-crossing. A waiting head word of a later crossing counts as delivery. If the
-oldest open crossing stays open for 256 consecutive core cycles while at least
-one enabled link has a word waiting, every enabled link that has not yet
-delivered a word of a later crossing is marked silent. A silent link is left
-out of the close rule until it delivers its next word. A crossing that closes
-while any link is silent is marked incomplete.
+crossing. A waiting head word of a later crossing counts as delivery. A
+crossing is closed for every query transferred 10 core cycles or more after
+the transfer of the word that closes it, when that link's FIFO holds no
+earlier word and no retirement holds the ingest. Each earlier word in that
+link's FIFO adds up to one core cycle, and each crossing that the word skips
+adds one more.
+
+While at least one enabled link has a word waiting for a later crossing, each
+enabled link that has not yet delivered a word of a later crossing counts the
+core cycles in which no word of it stands at the head of its link. A cycle in
+which one does, whether it is stored, waits for bank room or waits for its
+crossing, restarts the count, as does every close. A link whose count reaches
+256 is marked silent. A silent link is left out of the close rule until its
+next word, of any crossing, reaches the head of its link. A crossing that
+closes while any link is silent is marked incomplete.
 
 After ``rst_core_n`` the store is empty. The first crossing opened is that of
 the first word seen at the head of an enabled link, the lowest link first, and
-the words of earlier crossings that follow on other links are discarded.
+the words of earlier crossings that follow on other links are discarded. When
+words of different links are transferred within one ``clk_fe`` cycle of each
+other, which of them opens the first crossing is free.
 
 A crossing c is retired when crossing c + 256 opens, and its hits are no
-longer found. Each bank holds 512 pairs. When a bank is full, its oldest
-crossing is retired early. A search starts when its query is given a search
-context, after the index lookup. A search that has started always completes
-on its crossing's hits, even if the crossing is retired meanwhile, and the
-retirement waits for it. A query whose crossing is retired after its lookup
-but before its search starts gets the result "crossing not available".
+longer found. Each bank holds 512 pairs, and when a bank holds 512 pairs its
+oldest crossing is retired at once. A search starts when its query is given a
+search context, after the index lookup. A search that has started always
+completes on its crossing's hits, even if the crossing is retired meanwhile,
+and the retirement waits for it. A query whose crossing is retired after its
+lookup but before its search starts gets the result "crossing not available".
+While a retirement waits, the ingest stores no hit that needs it, and
+``fe_ready`` can stay low meanwhile. The wait ends with the searches on the
+crossing: behind eight searches of 32 pairs on its bank it lasts about 300
+core cycles at ``LANES`` = 8, and at ``LANES`` = 4, where a bank may be read
+only every other cycle, up to about twice that.
 
 Queries
 -------
@@ -304,7 +333,7 @@ Queries
 
 A query refers to the most recent crossing with its tag that had closed when
 the query was accepted. The crossing is available when it is still stored at
-the query's lookup. The queue holds 256 queries besides four at its head, and
+the query's lookup, however long the query has waited. The queue holds 256 queries besides four at its head, and
 ``q_ready`` is low while it is full. Queries leave the queue in order, one a
 cycle at most.
 
@@ -389,11 +418,14 @@ Latency and throughput
 
 For a query whose crossing holds up to eight hits, with no other search on its
 bank and room in the result path, the result is written into the result FIFO
-at most 20 core cycles after the query's transfer edge. At the ports this is
-seen as a transfer of the word that carries it no later than 20 ``clk_core``
-periods plus 4 ``clk_ro`` periods (242.3 ns) after the query's transfer,
-with ``ro_ready`` held high. The bound also holds for a query accepted while
-the queue holds others, once the queue has drained to its head.
+at most 20 core cycles after the query's transfer edge. Below 8 lanes only
+``LANES`` / 2 banks are read in a cycle, and the bound holds while at most
+``LANES`` / 2 searches run. At the ports, with ``ro_ready`` held high, the
+word that carries the result is transferred no later than 20 ``clk_core``
+periods plus 4 ``clk_ro`` periods (242.3 ns) after the query's transfer, and
+one ``clk_ro`` period later for each word ahead of it in the readout. The
+bound also holds for a query accepted while the queue holds others, once the
+queue has drained to its head.
 
 In the sustained workload (four hits a crossing over the four links on
 average, a crossing every 25 ns, a query offered every cycle to crossings
@@ -406,14 +438,21 @@ Resets
 Each domain has its own reset. A reset input is taken asynchronously and acts
 on the domain's logic through a synchroniser, on clock edges, so the clock of
 the domain must run during its reset. A reset must be held low for at least 8
-cycles of every clock. At power-up all three resets are low together.
+cycles of every clock. At power-up all three resets are low together, and the
+ready and valid outputs may be high on the first two edges of each clock and
+are ignored.
 
-Within two rising edges of its clock after a reset input falls, the domain
-stops every transfer: its ready and valid outputs are low. They stay low until
-at least the third rising edge after the reset input rises. A transfer
-offered in the first cycle after that is taken as soon as the ready or valid
-output is high, which is within 8 cycles of the domain's clock when the
-other domains allow it.
+Within three rising edges of its clock after a reset input falls, the link and
+core domains stop every transfer: their ready outputs are low from then on.
+The first synchroniser stage takes the pin, so a fall inside its setup window
+is seen one edge later. The readout stops within four edges, because
+``ro_valid`` stays high one edge longer than the domain's logic runs, so that a
+word loaded on its last edge is offered once. A link word or query
+transferred on those edges may be lost, and a word that the readout transfers
+then is delivered. The outputs stay low until at least the third rising edge
+after the reset input rises. A transfer offered in the first cycle after that
+is taken as soon as the ready or valid output is high, which is within 8
+cycles of the domain's clock when the other domains allow it.
 
 .. list-table:: A reset of one domain alone
    :header-rows: 1
@@ -432,12 +471,22 @@ other domains allow it.
      - link words wait in the link FIFOs and are taken after the reset, the
        result FIFOs deliver the results that they hold
    * - ``rst_ro_n``
-     - the output register, whose word is lost; ``ro_valid`` low
+     - the output register, whose word is lost if it was offered and not
+       transferred; ``ro_valid`` low
      - results stay in the result FIFOs and are delivered once the reset ends
 
-The pointers of a FIFO between two domains, and the turn of the two result
-FIFOs, are cleared only while both of its domains are in reset, so the side
-that keeps running never sees a pointer jump and result order is kept.
+The FIFOs between two domains are cleared only when the resets of both of
+their domains overlap: the link and configuration FIFOs when ``rst_fe_n`` and
+``rst_core_n`` do, the result FIFOs and the turn that pairs them when
+``rst_core_n`` and ``rst_ro_n`` do. The writing domain asks for the clear while
+it is in reset, and both sides clear inside one handshake, so they never
+disagree and the order and pairing of results are kept. When the two resets
+meet within a few cycles, the FIFO may be cleared or kept, and a reading
+domain whose reset ended first may deliver the older words, in order, up to
+the clear. No word is delivered twice. While a clear is handled, the writing
+side refuses words and the reading side reads none, so after overlapping
+resets the first transfer can take up to 8 cycles of the slower clock more
+than a reset alone allows.
 
 Shared resources
 ----------------

@@ -65,17 +65,27 @@ Clocks and resets
 Each domain has a reset synchroniser of three stages that takes the reset pin
 as data, so reset is asserted and released on clock edges. ``run`` is the AND
 of the second and third stages, so it falls one edge before the third stage
-resets the logic, and rises on the edge that releases it. In the core domain
+resets the logic, and rises on the edge that releases it. The readout's
+output port follows ``run`` one edge later, so that a word loaded from the
+result FIFOs on the edge on which ``run`` falls is still offered once. In the core domain
 a second copy of ``run``, from its own mux beside the synchroniser, gates
 ``q_ready`` alone, so that the port's output budget does not wait for the
 fan-out of ``run`` across the die. The copy switches on the same edges as
 ``run``.
 The pointers of every FIFO between two domains advance only while their side
-runs. They have no reset of their own and are cleared synchronously while
-their side is stopped and the other side's reset, synchronised into this
-domain, is asserted. A pointer therefore never changes on an asynchronous
-event, and a reset of one domain leaves the other side's view of the pointers
-still. The turn bits of the two result FIFOs follow the same rule. Under
+runs, and have no reset of their own. Each group of FIFOs between the same two
+domains (the four link FIFOs with the configuration FIFO, and the two result
+FIFOs with their turn bits) has one clear handshake. The write side raises a
+request while it is stopped and sees the read domain's reset, synchronised
+into its own domain. The read side clears its pointers and turn on the
+synchronised request and answers with a level; the write side clears its own
+on the synchronised answer and then drops the request. Each side holds its
+port, full or empty, from the request until it has seen the other's answer
+fall, and the read side one edge longer, since the cleared write pointer can
+reach it one edge after the request does. A pointer therefore never changes
+on an asynchronous event, a reset of one domain leaves the other side's view
+of the pointers still, and a clear that starts always completes on both
+sides. Under
 ``test_mode`` the synchronisers are bypassed and the resets come straight
 from the pins.
 
@@ -101,7 +111,9 @@ Ingest
    crossings c0 to c0 + 3 open in their banks. Each link's head word is
    stored, made to wait, or discarded by its tag distance from c0. The per-link
    record of the latest crossing delivered drives the close rule, and a
-   counter of 256 cycles marks links silent. A packer in each bank takes up to
+   counter of 256 cycles for each link marks it silent. A link's counter
+   advances only while another link waits and no word of its own stands at
+   its head, so a link that the ingest holds back is never taken for silent. A packer in each bank takes up to
    two hits a cycle and writes one pair a cycle on port 0 of the bank's two
    macros at the ring write pointer. At a close, the packer writes its odd hit
    as a half pair and the ingest writes the index entry.
@@ -125,6 +137,11 @@ Query queue
    registered entries refilled from the macros ahead of need. A query goes
    straight into the head while the macro part is empty. Its upper bits are
    those of the most recent crossing with its tag that had closed at entry.
+   These name a crossing only within 1,024 closes, so the queue counts the
+   waiting queries that entered before each of the last two steps of the
+   newest closed crossing's upper bits. At each step the queries that entered
+   three steps before, which have waited over 512 closes, are marked, and the
+   lookup answers the marked queries, always the oldest, as not available.
 
 Lookup
    Reads the index entry of the head query (two cycles, into a two-entry
@@ -231,7 +248,12 @@ four banks busy, and the four banks give at most four pair reads a cycle, which
 matches eight lanes. With a mean of 2.25 pairs a query the sustained workload
 needs 2.25 pair reads a cycle, 56% of the bank bandwidth, so 980 queries per
 1,000 cycles hold at ``LANES`` = 6 and 8. At ``LANES`` = 4 the lanes bound the
-workload near 890.
+searches near 890 queries per 1,000 cycles. At the ports the queue still
+accepts a query every cycle, but it stays full, and queries wait so long that
+some find their crossing retired: in the testbench's workload run at
+``LANES`` = 4 (seed 1, RTL of Release 2.1), 1,000 queries were accepted in every
+1,000 cycles and 832 of 5,100 (16%) answered "crossing not available",
+against none at ``LANES`` = 8. This is the listed miss at ``LANES`` = 4.
 
 A context is busy for its pairs plus about one cycle of arbitration, and its
 results stay counted for about twelve cycles until the merge takes them. With

@@ -282,3 +282,30 @@ holds the figures of the last whole sign-off run, written by its
      - 0
      - 0 router, 0 sign-off
      - 1.119 mm2
+   * - 26 release 2.1 mends
+     - ``46ef45e`` to ``9c1ad51``
+     - testbench runs on the RTL of Release 2.0 and on the mended RTL
+     - not laid out
+     - not laid out
+     - not laid out
+     - not routed
+     - not routed
+     - not laid out
+   * - 27 release 2.1 closure, first to fourth layout
+     - ``46ef45e`` to ``a713a64``
+     - ECO stage; clock pins past the window, then setup missed
+     - +0.170 ns (first, second), -0.309 ns (third), -0.316 ns (fourth)
+     - not read
+     - +0.024 ns (first, second), +0.081 ns (third, fourth)
+     - 0
+     - not read
+     - not read
+   * - 27 release 2.1 closure, fifth and sixth layout
+     - ``4cf33b4``, ``841dd7e``
+     - ECO stage; the sixth went to sign-off
+     - +0.515 ns (ECO stage's figure)
+     - 0
+     - +0.061 ns (fifth), +0.051 ns (sixth)
+     - 0
+     - 0 router (sixth)
+     - 1.118 mm2 (sixth)

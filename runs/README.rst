@@ -309,3 +309,12 @@ holds the figures of the last whole sign-off run, written by its
      - 0
      - 0 router (sixth)
      - 1.118 mm2 (sixth)
+   * - 28 release 2.1 sign-off
+     - ``841dd7e``, then ``4a04c53``
+     - ``make signoff`` (record and case patch failed), record renewed, clean-checkout ``make signoff``, SIGNOFF PASS
+     - +0.516 ns
+     - 0
+     - +0.051 ns
+     - 0
+     - 0 router, 0 sign-off
+     - 1.118 mm2

@@ -207,3 +207,6 @@ include mk/spares.mk
 
 # a metal-only trial on the spare cells of the routed layout
 include mk/spare_trial.mk
+
+# measurements for the documents
+include mk/probes.mk

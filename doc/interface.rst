@@ -267,7 +267,7 @@ crossing is closed for every query transferred 10 core cycles or more after
 the transfer of the word that closes it, when that link's FIFO holds no
 earlier word and no retirement holds the ingest. Each earlier word in that
 link's FIFO adds up to one core cycle, and each crossing that the word skips
-adds one more.
+adds up to two more.
 
 While at least one enabled link has a word waiting for a later crossing, each
 enabled link that has not yet delivered a word of a later crossing counts the

@@ -311,10 +311,19 @@ holds the figures of the last whole sign-off run, written by its
      - 1.118 mm2 (sixth)
    * - 28 release 2.1 sign-off
      - ``841dd7e``, then ``4a04c53``
-     - ``make signoff`` (record and case patch failed), record renewed, clean-checkout ``make signoff``, SIGNOFF PASS
+     - ``make signoff`` (record and case patch failed), record renewed, clean-checkout ``make signoff`` and later ``--release``, SIGNOFF PASS
      - +0.516 ns
      - 0
      - +0.051 ns
      - 0
      - 0 router, 0 sign-off
      - 1.118 mm2
+   * - 29 close bound for skipped crossings
+     - ``1713db2``
+     - probe on the RTL at ``LANES`` = 4, 6 and 8
+     - not laid out
+     - not laid out
+     - not laid out
+     - not routed
+     - not routed
+     - not laid out

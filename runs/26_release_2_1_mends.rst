@@ -5,7 +5,7 @@ Directed tests at the ports of Release 2.0 (commit ``006bd31``) showed four
 faults, each with input that the Interface allows. Each was mended in the RTL
 at its cause (commit ``46ef45e``), and each has a directed run in the
 testbench that fails on the RTL of Release 2.0 and passes on the mended RTL
-(commit ``9d472c1``). Every figure below is from Poppy with seed 1, unless
+(commit ``9d472c1``). Every figure below is from the simulator with seed 1, unless
 another run is named.
 
 Results lost in a readout reset
@@ -62,7 +62,7 @@ in both orders, for the result FIFOs (43 ns before to 41 ns after the first
 reset ends) and for the link and configuration FIFOs (37 ns before to 35 ns
 after). On Release 2.0 all four cases fail (663 errors, at offsets of about
 -28 to +23 ns for the result FIFOs and -25 to +23 ns for the link FIFOs), and
-it passes on the mended RTL, in Poppy and in Verilator.
+it passes on the mended RTL, in the simulator and in Verilator.
 
 A link taken for silent while held back
 ---------------------------------------

@@ -40,8 +40,17 @@ layout is the same to the byte as that of the working folder:
    signoff-checks: every step passed
 
 ``.ci/run`` passed on a clean clone of ``4a04c53`` with an empty HOME in 38
-minutes, beside the sign-off run. The release run (``signoff run
-signoff/alrakis_tha.toml --release``) was not run on this build.
+minutes, beside the sign-off run.
+
+The release run, ``signoff run signoff/alrakis_tha.toml --release``, ran
+later on the same checkout and build, in 47 minutes with nothing beside it.
+Its report lists the same 41 input digests (netlists, DEF, GDS, constraints,
+RTL and bench) as the clean run's:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2801 s
+   SIGNOFF PASS alrakis_tha: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 .. list-table::
    :header-rows: 1

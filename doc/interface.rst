@@ -264,10 +264,11 @@ crossing are dropped, and the crossing is marked overflowed.
 A crossing closes when every enabled link has delivered a word of a later
 crossing. A waiting head word of a later crossing counts as delivery. A
 crossing is closed for every query transferred 10 core cycles or more after
-the transfer of the word that closes it, when that link's FIFO holds no
-earlier word and no retirement holds the ingest. Each earlier word in that
-link's FIFO adds up to one core cycle, and each crossing that the word skips
-adds up to two more.
+the transfer of the word that closes it, the last to be transferred of the
+enabled links' first words of a later crossing, when no link FIFO holds an
+earlier word of that crossing or of an earlier one and no retirement holds
+the ingest. Each such word adds up to one core cycle, and each crossing that
+the closing word skips adds up to two more.
 
 While at least one enabled link has a word waiting for a later crossing, each
 enabled link that has not yet delivered a word of a later crossing counts the

@@ -137,3 +137,6 @@ Not checked
   delivery for a close, whatever the skip. Which bench runs skip crossings
   once the store holds 256 was not read. By reasoning, a close later than
   that allowance would show as a wrong result, not be hidden.
+
+The term for earlier words was restated later, with every link's waiting
+words counted (run record Close bound across links).

@@ -327,3 +327,12 @@ holds the figures of the last whole sign-off run, written by its
      - not routed
      - not routed
      - not laid out
+   * - 30 close bound across links
+     - ``a7d8049``
+     - probe on the RTL at ``LANES`` = 4, 6 and 8
+     - not laid out
+     - not laid out
+     - not laid out
+     - not routed
+     - not routed
+     - not laid out
